@@ -1,0 +1,141 @@
+=========================
+Peebles-ECC Design Review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the
+requirements and the plan. They worked concrete cases through it and reported only faults they could
+show with a failing case. The plan was then fixed, and *Peebles-ECC Specification* and
+*Peebles-ECC Interface* state the result.
+
+In the last column, "pending" means that the test or run has not been made. The two flow runs named
+for R7 and R8 do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Run
+   * - R1
+     - Two-line read window. PC0 alone at one burst per cycle, lines in slot order, half 1 first on
+       every third line, both return ports ready. Two entries release no more than the input brings,
+       so a cycle lost to a bank conflict is not made up. Latency passes 12 cycles within the first
+       ten lines and grows until the 96 slots are full, and with four PCs the return rate falls below
+       102.4 B per cycle.
+     - high
+     - Three-line read window and assembly buffer, about 2,000 more flip-flops. The final pipeline
+       holds an entry for five cycles rather than the four assumed in the review, so three entries
+       give 0.6 line per cycle against 0.5, and no stage may be added inside that loop.
+     - ``test=latency`` (latency limit on every line of that pattern), ``test=workload``
+       (``FIGURE return_bytes_per_cycle``)
+     - pending
+   * - R2
+     - The snoop missed bursts and scrubs at the cycle boundaries. A burst presented in the snoop's
+       cycle P sat in the input register in P + 1, which was not compared, and was scrubbed later
+       with data older than the write. A scrub offered with ``scrub_ready`` high completed its
+       transfer in P + 1, after the contract's cycle. An entry chosen for dispatch was in the SRAM
+       read stage during the compare and was offered afterwards.
+     - high
+     - One timeline. In P + 1 the registered snoop is compared with the input registers, every
+       decoder stage whatever the class (a no-scrub bit travels with the burst), the staging
+       registers and the transfer into the table, every entry and both read stages. An entry stays
+       valid until its transfer or cancellation, and ``scrub_valid`` is cleared at the edge that
+       registers the snoop.
+     - ``test=snoop_sweep``, with a memory model that applies writes in contract order. The same
+       single-burst, single-snoop case in the Murphi hazard pipeline model.
+     - pending
+   * - R3
+     - Scrub writes and snoops carried no PC number. PC0 and PC3 both return line address 0x1A2B3C,
+       which is legal in each. PC3's host-corrected burst is offered as a scrub that names no PC, and
+       a normal write to PC0's copy cancels PC3's scrub.
+     - high
+     - ``scrub_pc``, one snoop port per HBM3 channel with a PC bit (one port could not carry two
+       channels' writes at up to 0.8 lines per cycle each), 25-bit compares, and the PC in
+       FIRST_FAIL. The south edge grows to 2,625 pins.
+     - ``test=same_address``, including snoops on both ports in one cycle
+     - pending
+   * - R4
+     - The first read return after a core reset was lost and its PC deadlocked. ``rd0`` slot 0
+       half 0 is presented in the first cycle after ``core_rst_n`` rises, while the synchronized
+       reset still holds the input register. The burst is dropped silently, line 0 does not complete
+       and PC0 releases no line again. A ring frame in the first ``ring_clk`` cycle after a ring
+       reset is lost the same way.
+     - high
+     - Registered output ``core_reset_done``, with bursts and snoops taken only while it is high.
+       The ring takes frames from a stated edge after ``ring_rst_n`` rises.
+     - ``test=core_reset`` (first burst in the first cycle in which ``core_reset_done`` is high,
+       watchdog on each PC's head slot), ``test=ring_reset`` (frame at the first edge at which it may
+       be taken)
+     - pending
+   * - R5
+     - After a reset of one domain the enable handshake depended on the number of past writes.
+       Enables written twice (toggle 0, 1, 0), then a core reset alone. The core's last-seen toggle
+       resets to 0, equal to the request, so the written enables never reach the core while a ring
+       read shows them. A ring reset after an even number of writes never delivers the defaults.
+     - high
+     - Both crossings run continuously, whatever was written, and ``core_reset_done`` stays low
+       until the first enable word has landed. The specification adds that a receiver's acknowledge
+       follows its synchronized request while it is in reset, so that the first word it copies is a
+       held one.
+     - ``test=core_reset`` and ``test=ring_reset``, with enables written once and twice before the
+       reset. Behaviour, such as no scrub while scrubbing is disabled, must follow the ring readback.
+     - pending
+   * - R6
+     - Synchronous reset did not reach registers behind a closed clock gate. ``ret0`` output and
+       skid registers full, ten hazard entries waiting, both ports stalled, core reset for 20 cycles.
+       No gate enable rises, so the gated state keeps its values, ``ret0_valid`` stays high through
+       the reset, and scrubs from before the reset are offered after it.
+     - medium
+     - The ``clock_gate`` wrapper opens the gate while its domain is in reset.
+     - ``test=core_reset`` with that case, on the RTL and on the netlists with the ICG model. The
+       four-state Icarus run for the control outputs.
+     - pending
+   * - R7
+     - The ECO pin swap loads an already busy cut. After the swap all ``ret1`` and scrub nets (about
+       850) cross the line between the two spans, where the crossbar already puts 1,300 to 1,850
+       nets. With the kit's 25% layer adjustment that is 88 to 109% of the horizontal capacity there,
+       and the ECO can add only buffers and may not touch the clock tree.
+     - medium
+     - The ``ret1`` and scrub port registers are placed between their base and ECO pin positions,
+       about 850 horizontal tracks are kept free above those spans, and the base is closed against
+       the ECO budgets at the ECO pin positions.
+     - Trial ECO global route of a copy of the base with the ECO pin positions, timed at SS with the
+       ECO budgets before the tree is frozen. Overflow must be zero and slack positive on ``ret0``,
+       ``ret1`` and the scrub port.
+     - pending
+   * - R8
+     - The SRAM clock advance covered the SRAM hold only at SS. The typical-only SRAM view holds
+       55 ps derated plus 10 ps uncertainty at all corners, while a 60 ps advance at SS shrinks to
+       about 32 ps at FF. A register beside a macro then misses hold by 4 to 15 ps on about 1,400
+       SRAM input nets.
+     - medium
+     - The SRAM branch arrives at least 75 ps ahead of the register leaves at FF (about 140 ps at
+       SS). The figures are estimates on the typical-only view.
+     - Post-CTS report of FF hold at each SRAM input with the derated view, and of the SRAM clock
+       advance at SS and FF
+     - pending
+   * - R9
+     - ``scrub_valid`` was driven through a comparator to the pin. Snoop register, 23-bit compare
+       and AND with the valid, then the pin, about 364 ps at SS. That fits the 520 ps that a 450 ps
+       budget leaves, but it is not a registered output, and the scrub pins move about 80 um in the
+       ECO. The review also counted clock insertion delay into the budget, which is rejected because
+       port budgets count from the mean clock arrival.
+     - medium
+     - The snoop pins are compared with the next value of the scrub output register, ahead of the
+       snoop register, and the ``scrub_valid`` flip-flop is cleared at that edge.
+     - Timing at SS shows a register-to-pin path at ``scrub_valid``. ``test=snoop_sweep`` with a
+       matching snoop in P and ``scrub_ready`` high in P + 1, where no transfer may follow.
+     - pending
+   * - R10
+     - ECO output budgets reported as unreachable with a frozen tree: a port register's insertion
+       delay of 300 to 400 ps was added to the 450 ps that a 520 ps output budget leaves.
+     - none
+     - No change. The constraints reference port delays to the mean clock arrival at the registers,
+       so insertion delay cancels and only a port register's distance from the mean, held within
+       30 ps, counts. The margin itself is checked by the R7 run.
+     - Trial ECO global route and SS timing of R7
+     - pending
