@@ -27,9 +27,11 @@ for R7 and R8 do not exist yet.
        ten lines and grows until the 96 slots are full, and with four PCs the return rate falls below
        102.4 B per cycle.
      - high
-     - Three-line read window and assembly buffer, about 2,000 more flip-flops. The final pipeline
-       holds an entry for five cycles rather than the four assumed in the review, so three entries
-       give 0.6 line per cycle against 0.5, and no stage may be added inside that loop.
+     - Three-line read window and assembly buffer, about 2,000 more flip-flops. An entry is held
+       for four cycles (pick, read, load, take), so three entries give 0.75 line per cycle against
+       0.5, and two would give exactly 0.5. Repeater stages are kept out of that loop. The reorder
+       bank's unit testbench measured 4 cycles from a bank write to ``head_valid`` for isolated
+       lines and 4 to 5 cycles in this order. The full design has not been simulated yet.
      - ``test=latency`` (latency limit on every line of that pattern), ``test=workload``
        (``FIGURE return_bytes_per_cycle``)
      - pending
@@ -42,12 +44,13 @@ for R7 and R8 do not exist yet.
      - high
      - One timeline. In P + 1 the registered snoop is compared with the input registers, every
        decoder stage whatever the class (a no-scrub bit travels with the burst), the staging
-       registers and the transfer into the table, every entry and both read stages. An entry stays
+       registers and the transfer into the table, every entry and both read stages. The entry at
+       the FIFO head is dispatched only if it does not match the registered snoop. An entry stays
        valid until its transfer or cancellation, and ``scrub_valid`` is cleared at the edge that
        registers the snoop.
-     - ``test=snoop_sweep``, with a memory model that applies writes in contract order. The same
-       single-burst, single-snoop case in the Murphi hazard pipeline model.
-     - pending
+     - ``test=snoop_sweep``, with a memory model that applies writes in contract order. The Murphi
+       model ``hazard_pipeline.m``, run by ``make model``.
+     - model without error, testbench pending
    * - R3
      - Scrub writes and snoops carried no PC number. PC0 and PC3 both return line address 0x1A2B3C,
        which is legal in each. PC3's host-corrected burst is offered as a scrub that names no PC, and

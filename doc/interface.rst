@@ -345,7 +345,9 @@ Each half gets a tag, and the rules are applied top to bottom:
 
 ``retN_tag`` is the larger of the two halves' tags. The data of a half with tag 3 is returned as
 received, even when the decoder located a symbol. The other halves are returned as corrected.
-Check bits are not returned.
+Check bits are not returned, so a burst whose only error is in a check symbol (symbol 32 or 33) is
+returned with its data unchanged and with tag 2, and it is scrubbed like any other burst with
+tag 2.
 
 
 Handshakes
@@ -391,7 +393,8 @@ stated in `Collisions and ordering`_ where it is defined.
 6. It holds each reset low for the time given in `Resets`_.
 
 In return, a snoop presented in cycle P covers every burst of the line presented on an ``rdN`` port
-in or before cycle P, and no scrub of the line completes a transfer after cycle P.
+in or before cycle P, and no scrub of a burst that it covers completes a transfer after cycle P. A
+burst of the line presented after P was read after the write, and its scrub may complete later.
 
 
 Return order, latency and throughput
@@ -405,7 +408,7 @@ interleaving of different PCs' lines, are free.
 The latency of a line is L = V - T - 1, where T is the cycle in which its last burst is presented and
 V is the first cycle in which the line is valid on a return port.
 
-* L is 9 when every earlier line of its PC has been transferred by cycle T and, from cycle T until
+* L is 8 when every earlier line of its PC has been transferred by cycle T and, from cycle T until
   V, no other burst is presented, no line of another PC is complete in the block and both
   ``retN_ready`` are high.
 * L is at most 12 for each line while PC0 alone delivers one burst per cycle, with the lines in slot
@@ -670,7 +673,8 @@ both halves of a line are cancelled. A snoop does not affect the data returned o
      - Not scrubbed.
    * - B is P - 4 or earlier, and the scrub waits in a staging register, is being moved into the
        hazard table, waits in the table or is in read stage 1 or 2 in cycle P + 1
-     - Cancelled.
+     - Cancelled. A scrub whose entry is next to be dispatched in P + 1 is skipped and not
+       dispatched.
    * - Scrub loaded into the output register at the end of P
      - Cancelled. ``scrub_valid`` is low in P + 1.
    * - Scrub offered in P (``scrub_valid`` high) with ``scrub_ready`` low in P

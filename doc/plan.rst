@@ -112,31 +112,33 @@ in cycle T is in stage 0 in cycle T + 1.
    * - 1
      - S0 and S1 registered, data and fields carried.
    * - 2
-     - Locator hit vector (34 bits) and error value registered.
+     - Locator hit vector (34 bits) and error value registered. The bank, word and duplicate flag
+       of the bank write are computed and registered.
    * - 3
      - Corrected data, tag, slot, half, address and scrub bit registered. This register drives the
-       SRAM write, the ready and tag bits are set at the end of the cycle, and a scrub candidate is
-       captured into its staging register at the end of the cycle.
+       SRAM write, which takes place at the end of the cycle together with the setting of the ready
+       and tag bits. A scrub candidate is captured into its staging register at the end of the
+       cycle.
    * - 4
      - The read engine picks halves from the window. The pick is registered.
    * - 5
      - The pick register drives the SRAM read.
    * - 6
-     - SRAM read data is loaded into the assembly entry.
+     - SRAM read data is loaded into the assembly entry at the end of the cycle. ``head_valid``,
+       ``head_tag`` and ``head_slot`` are registered at the same edge, counting the half that is
+       being loaded.
    * - 7
-     - ``head_valid``, ``head_tag`` and ``head_slot`` are computed from the registered entry state
-       and registered.
+     - The line is in the assembly register and ``head_valid`` is high. The crossbar allocates a
+       port and loads the output register at the end of the cycle.
    * - 8
-     - The crossbar allocates a port and loads the output register.
-   * - 9
      - The line is valid on ``retN``.
 
-Without contention a line is therefore valid on a return port 9 cycles after its last burst is
+Without contention a line is therefore valid on a return port 8 cycles after its last burst is
 registered, against the 12-cycle limit given in *Peebles-ECC Interface*, section "Return order,
-latency and throughput". The three spare cycles are kept for stages that timing closure may need.
-Such a stage may go into the input stage or the decoder, where it must be compared with the
+latency and throughput". The four spare cycles are kept for repeater stages that timing closure may
+need. Such a stage may go into the input stage or the decoder, where it must be compared with the
 registered snoop like the existing stages. It may not go into the loop from the pick to the take
-(cycles 4 to 8), because that loop sets the return rate of a pseudo-channel (see
+(cycles 4 to 7), because that loop sets the return rate of a pseudo-channel (see
 `Reorder banks`_).
 
 
@@ -174,7 +176,8 @@ where + is XOR. A codeword has S0 = S1 = 0.
      - none
 
 The 34 locators are distinct, so at most one position can match. A correction at position 32 or 33
-leaves the data unchanged, because check bits are not returned. The locator compares S1 with
+leaves the data unchanged, because check bits are not returned, but the burst is still
+host-corrected (tag 2) and becomes a scrub candidate. The locator compares S1 with
 alpha^i * S0 for all 34 positions in parallel. Each syndrome therefore fans out to 34 constant
 multipliers and comparators, and the hit vector and error value fan out across the 256 data bits
 of the pseudo-channel.
@@ -216,8 +219,10 @@ The following vectors follow from these formulas and the bit mapping above.
 
 Stage 3 gives each burst a 2-bit tag from its class and its device severity. A line carries the
 larger of its two halves' tags. The codes and the rule are given in *Peebles-ECC Interface*,
-section "Burst and line format". A poisoned half keeps the data as received, so stage 2 clears the
-error value of a burst with device severity 3.
+section "Burst and line format". Stage 2 clears the error value of a burst with device severity 3,
+so a poisoned burst is returned exactly as received. An uncorrectable burst has no locator hit and
+is not changed either. A severity-3 burst whose syndromes locate a symbol keeps the class
+corrected, so it counts in HOST_CORRECTED although its data is not changed.
 
 
 Reorder banks
@@ -228,7 +233,16 @@ line are in different banks, and each bank holds 32 half-0 words and 32 half-1 w
 ready bits (96 x 2) and the half tags (96 x 2 x 2) are kept in flip-flops.
 
 Writes are not stalled, because the read-return inputs have no ready. The stage-3 register
-writes its bank in cycle 3, and the write wins that bank.
+writes its bank in cycle 3, and the write wins that bank. The bank, the word and the duplicate flag
+of that write are computed in cycle 2 from the stage-2 register and registered, because the SRAM
+clock advance leaves little time on the paths into the SRAM (see `Clock tree`_).
+
+The duplicate check is made in cycle 2. A burst is a duplicate when the ready bit of its slot and
+half is already set, or when the burst in stage 3 has the same slot and half (the half presented in
+two consecutive cycles). Ready bits that are cleared at the end of cycle 2 do not count. A
+duplicate does not write the SRAM and changes neither the ready bit nor the tag. It raises the
+PROTOCOL event while it is in stage 3, and it is decoded, counted and captured for scrubbing like
+any other burst.
 
 The read window holds the three oldest unreleased slots, head, head + 1 and head + 2. Assembly entry
 e holds the window slot s with s mod 3 = e, which still holds across the wrap because 96 is a
@@ -239,9 +253,10 @@ next cycle. A candidate is a half that is ready, not yet in its entry and not be
 
 The window sets the return rate of a pseudo-channel. An entry belongs to one line from the edge at
 which the line enters the window until the crossbar takes it. Even with both halves already written,
-that takes five cycles: pick (k + 1), SRAM read (k + 2), load into the entry (k + 3),
-``head_valid`` register (k + 4), and allocation and take (k + 5). The entry's next line is picked
-in k + 6. A window of W entries thus releases at most W/5 lines per cycle.
+that takes four cycles: pick (k + 1), SRAM read (k + 2), load into the entry (k + 3), and
+allocation and take (k + 4). ``head_valid`` is registered at the edge that loads the last half, so
+it adds no cycle. The entry's next line is picked in k + 5. A window of W entries thus releases at
+most W/4 lines per cycle.
 
 .. list-table::
    :header-rows: 1
@@ -254,21 +269,27 @@ in k + 6. A window of W entries thus releases at most W/5 lines per cycle.
    * - Input at the HBM3 peak (0.8 bursts per cycle)
      - 0.4
    * - Window of two entries
-     - 0.4
+     - 0.5
    * - Window of three entries
-     - 0.6
+     - 0.75
 
-Two entries are not enough. They release less than a full-rate input brings, and they have nothing
-left to make up a cycle lost when a read waits for a bank that is being written or is serving
-another half. Latency then grows from line to line until the 96 slots are full. Three entries leave
-0.1 line per cycle of margin over the full input rate, which absorbs those lost cycles. The third
-entry costs 512 flip-flops per pseudo-channel, about 2,000 in all. A sixth cycle in the loop would
-bring three entries down to 0.5 line per cycle, which is why no stage may be added there.
+Two entries are not enough. They release exactly what a full-rate input brings, and they have
+nothing left to make up a cycle lost when a read waits for a bank that is being written or is
+serving another half. Latency then grows from line to line until the 96 slots are full. Three
+entries leave 0.25 line per cycle of margin over the full input rate, which absorbs those lost
+cycles. The third entry costs 512 flip-flops per pseudo-channel, about 2,000 in all. A stage added
+to the loop would bring three entries down to 0.6 line per cycle and a second one to 0.5, so the
+repeater stages are kept out of it.
 
-``head_valid``, ``head_tag`` and ``head_slot`` are computed from the registered entry state,
-including the effect of a take in the same cycle, so a pseudo-channel can release one line every
-cycle. A take clears the slot's ready bits, empties the entry, moves the entry on to slot + 3 and
-advances head. After a core reset, head is 0.
+``head_valid``, ``head_tag`` and ``head_slot`` are registered, and their next values describe the
+entries as they will be after the edge. A half that lands in its entry at an edge counts toward
+``head_valid`` at that same edge, and a take in the same cycle moves the head on. The line is
+therefore at the head in the same cycle in which its last half is in the assembly register, and a
+pseudo-channel can release one line every cycle. A take empties the entry, moves the entry on to
+slot + 3 and advances head. The released slot's ready bits are cleared one cycle after the take,
+from a registered copy of it, which keeps the take off the 192 ready flip-flops. Nothing reads that
+slot in between, because the window has moved past it and the controller reuses a slot only after
+the line's transfer on a return port. After a core reset, head is 0.
 
 
 Return crossbar
@@ -303,9 +324,11 @@ Entry i owns SRAM word i. An entry holds a valid bit, the PC, the line address a
 (27 flip-flops) and has a 25-bit comparator. Allocation needs a FIFO position at the tail
 whose entry is not valid.
 
-When read stage 1, read stage 2 and the output register are all empty, the entry at the FIFO head
-is examined. A valid entry is dispatched into read stage 1 and a cancelled one is skipped, and the
-head advances in both cases. Read stage 1 reads the SRAM word. In read stage 2 the RS encoder
+When read stage 1, read stage 2 and the output register are all empty, the entry at the FIFO head is
+examined. It is dispatched into read stage 1 only if it is valid and does not match the registered
+snoop in that cycle. Otherwise it is skipped like a cancelled entry, and the head advances in both
+cases. An entry that the registered snoop clears at the same edge, if dispatched, would carry its
+scrub past every compare point. Read stage 1 reads the SRAM word. In read stage 2 the RS encoder
 computes the check bits from the SRAM data, and the output register loads at the end of that cycle.
 One scrub is in flight at a time, so a scrub can leave at most every four cycles. An entry stays
 valid, and is compared with snoops, until its scrub completes the handshake or a snoop cancels it.
@@ -372,6 +395,9 @@ A snoop presented on the pins in cycle P is registered at the end of P. The comp
    * - Hazard entries
      - P + 1
      - valid bit cleared
+   * - Dispatch of the entry at the FIFO head
+     - P + 1
+     - not made, the entry is skipped
    * - Read stages 1 and 2
      - P + 1
      - cancelled
