@@ -74,7 +74,8 @@ module reg_ring
       ring_out <= {frame_valid, frame_write, 1'b1, frame_hop, frame_address,
                    frame_write ? frame_data : read_data};
     end else if (frame_pass) begin
-      ring_out <= {frame_valid, frame_write, frame_done, frame_hop - 6'd1, frame_address, frame_data};
+      ring_out <= {frame_valid, frame_write, frame_done, frame_hop - 6'd1, frame_address,
+                   frame_data};
     end else begin
       ring_out <= ring_in;
     end
@@ -259,6 +260,7 @@ module reg_ring
   endfunction
 
   logic [COUNTERS-1:0][3:0]  increment;
+  logic [COUNTERS-1:0][3:0]  increment_q;
   logic [COUNTERS-1:0][15:0] count;
 
   assign increment[0] = count_ones({4'b0, dev_corrected_q});
@@ -269,11 +271,20 @@ module reg_ring
   assign increment[5] = count_ones({6'b0, snoop_hit_q});
   assign increment[6] = count_ones({7'b0, done_q});
 
+  // the sums are registered so that the counter adds only a 4-bit operand in its cycle
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      increment_q <= '0;
+    end else begin
+      increment_q <= increment;
+    end
+  end
+
   // saturating counters
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic [16:0] sum;
 
-    assign sum = {1'b0, count[i]} + {13'b0, increment[i]};
+    assign sum = {1'b0, count[i]} + {13'b0, increment_q[i]};
 
     always_ff @(posedge core_clk) begin
       if (core_rst || !count_en) begin
