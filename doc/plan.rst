@@ -336,29 +336,32 @@ valid, and is compared with snoops, until its scrub completes the handshake or a
 ``HAZARD_ENTRIES`` is the size lever. It decides how many scrubs may wait, not the return
 throughput, because a capture, a staging register or an entry does not block the read-return path.
 The accepted range is 16 to 48 and 32 is planned. The scrub SRAM's 64 words would allow up to 64.
-The table below assumes ``scrub_ready`` held high and one PC delivering host-corrected bursts at one
-per cycle, so that the table fills at 0.75 entry per cycle.
+A staging register moves its capture into the table in the next cycle unless a dispatch reads the
+SRAM in that cycle. A PC that captures every cycle with ``scrub_ready`` high therefore loses about
+one capture in four from the first dispatch on (the unit testbench saw 118 drops in 200 cycles),
+and the table stays nearly empty. The table fills only while the scrub port is stalled, after
+``HAZARD_ENTRIES`` transfers, and a full table then stops the transfers until an entry is freed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 34 33 33
 
    * - ``HAZARD_ENTRIES``
      - Entry flip-flops
-     - Cycles until a capture is dropped
      - Cycles to drain a full table
    * - 16
      - 432
-     - 22
      - 64
    * - 32
      - 864
-     - 44
      - 128
    * - 48
      - 1,296
-     - 65
      - 192
+
+The block is built with 16 entries. Synthesis at 32 entries gave 59,785 cells without buffers and
+ties, and 57,222 at 16, so the lever cannot reach the planned 50,000 cells and is set to the
+nearest value. The counts are in the run record *First synthesis and the hazard table*.
 
 
 Snoop timeline
@@ -725,8 +728,9 @@ Verification
 ============
 
 The testbench is self-checking, written from this specification and *Peebles-ECC Interface* by
-someone other than the RTL's author, and compares each line, scrub and register read with the
-Python reference model. It has ten runs.
+someone other than the RTL's author. It computes the expected lines, tags, scrubs and register
+values itself from the specification, and it takes the Python reference model's decoder results
+through the decoder test vectors that it generates. It has ten runs.
 
 .. list-table::
    :header-rows: 1
