@@ -391,6 +391,12 @@ module peebles_ecc_tb;
   logic [1:0] first_fail_pc;
   logic [22:0] first_fail_addr;
 
+  // round-robin watch on one return port
+  int rotation_port;
+  int rotation_index;
+  int rotation_last [4];
+  int rotation_left [4];
+
   int returns_total;
   int window_lines;
   int latency_max;
@@ -768,6 +774,26 @@ module peebles_ecc_tb;
     end
   endfunction
 
+  // a pc with waiting lines must be served before another pc gets its next line on the
+  // watched port; the two lines that the port already held when it was released are exempt
+  function automatic void check_rotation(int port, int pc);
+    if (port != rotation_port) begin
+      return;
+    end
+    if (rotation_index >= 2 && rotation_last[pc] >= 0) begin
+      for (int other = 0; other < 4; other++) begin
+        if (other != pc && rotation_left[other] > 0 && rotation_last[other] < rotation_last[pc]) begin
+          fail($sformatf("ret%0d: pc %0d given a second line while pc %0d waited with %0d lines", port, pc, other, rotation_left[other]));
+        end
+      end
+    end
+    rotation_last[pc] = rotation_index;
+    rotation_index++;
+    if (rotation_left[pc] > 0) begin
+      rotation_left[pc]--;
+    end
+  endfunction
+
   // return port handshake
 
   function automatic void check_return(int port);
@@ -818,6 +844,7 @@ module peebles_ecc_tb;
       fail($sformatf("ret%0d: pc %0d slot %0d latency %0d without contention, expected %0d", port, pc, slot, latency, latency_exact));
     end
 
+    check_rotation(port, pc);
     head[pc] = (head[pc] + 1) % SLOTS;
     outstanding[pc]--;
     stall_count[pc] = 0;
@@ -1546,6 +1573,85 @@ module peebles_ecc_tb;
     check_counters();
   endtask
 
+  // two lines of one pc, alone, into the return port that allocation gives them
+  task automatic park_lines(int pc);
+    int slot;
+    int due;
+    @(posedge core_clk);
+    due = cycle + 2;
+    for (int i = 0; i < 2; i++) begin
+      slot = allocate_line(pc, random_line_addr());
+      directed_burst(pc, slot, 1'b0, due, 0, 2'd0);
+      directed_burst(pc, slot, 1'b1, due + 1, 0, 2'd0);
+      due += 2;
+    end
+    wait_cycles(20);
+  endtask
+
+  // both ports stall while the other port's output and skid registers fill with lines of
+  // one pc, which can then go nowhere; the released port must take the three other pcs'
+  // lines in turn, one line a cycle
+  task automatic rotation_case(int port, int blocked, int lines);
+    int slot;
+    int due;
+    int first;
+    int total;
+    int left;
+    @(posedge core_clk);
+    ready_rate[0] = 0;
+    ready_rate[1] = 0;
+
+    // port 0 allocates first, so a port 0 case parks another pc there before the blocked one
+    first = (port == 0) ? (blocked + 1) % 4 : blocked;
+    park_lines(first);
+    if (ret_valid[0] !== 1'b1 || ret_pc[0] !== 2'(first)) begin
+      fail($sformatf("pc %0d alone with both ports empty: ret0 valid %b pc %0d, expected its line on ret0", first, ret_valid[0], ret_pc[0]));
+    end
+    if (port == 0) begin
+      park_lines(blocked);
+      if (ret_valid[1] !== 1'b1 || ret_pc[1] !== 2'(blocked)) begin
+        fail($sformatf("pc %0d alone with ret0 full: ret1 valid %b pc %0d, expected its line on ret1", blocked, ret_valid[1], ret_pc[1]));
+      end
+    end
+
+    @(posedge core_clk);
+    due = cycle + 2;
+    for (int i = 0; i < lines; i++) begin
+      for (int pc = 0; pc < 4; pc++) begin
+        if (pc != blocked) begin
+          slot = allocate_line(pc, random_line_addr());
+          directed_burst(pc, slot, 1'b0, due, 0, 2'(random_below(3)));
+          directed_burst(pc, slot, 1'b1, due + 1, 0, 2'd0);
+        end
+      end
+      due += 2;
+    end
+    wait_cycles(2 * lines + 20);
+
+    @(posedge core_clk);
+    total = 0;
+    for (int pc = 0; pc < 4; pc++) begin
+      rotation_last[pc] = -1;
+      rotation_left[pc] = (pc == blocked) ? 0 : lines + ((pc == first) ? 2 : 0);
+      total += rotation_left[pc];
+    end
+    rotation_port = port;
+    rotation_index = 0;
+    ready_rate[port] = 1000;
+    wait_cycles(total + 8);
+    @(posedge core_clk);
+    rotation_port = -1;
+    left = 0;
+    for (int pc = 0; pc < 4; pc++) begin
+      left += rotation_left[pc];
+    end
+    if (left != 0) begin
+      fail($sformatf("ret%0d still owes %0d of %0d lines %0d cycles after its release, pc %0d parked on the other port", port, left, total, total + 8, blocked));
+    end
+    ready_rate[1 - port] = 1000;
+    wait_cycles(20);
+  endtask
+
   task automatic test_backpressure();
     int_list_t phases;
     @(posedge core_clk);
@@ -1572,10 +1678,17 @@ module peebles_ecc_tb;
       wait_cycles(40);
     end
     drain();
+
+    // round-robin per port, with every pc parked on the other port in turn
+    phases = steps(0, 7);
+    foreach (phases[i]) begin
+      rotation_case(phases[i] / 4, phases[i] % 4, 6);
+    end
+    drain();
     check_counters();
   endtask
 
-  task automatic sweep_case(int offset, int pc);
+  task automatic sweep_case(int offset, int pc, int snoop_target);
     int slot;
     logic half;
     logic [22:0] addr;
@@ -1592,7 +1705,7 @@ module peebles_ecc_tb;
       directed_burst(pc, slot, 1'b0, burst_cycle, 1, 2'(random_below(3)));
       directed_burst(pc, slot, 1'b1, burst_cycle + 1, 0, 2'd0);
     end
-    directed_snoop(pc, addr, burst_cycle + offset);
+    directed_snoop(snoop_target, addr, burst_cycle + offset);
     wait_cycles(20 + 15 + 30);
     if (line_half_cycle[pc][slot][half] != burst_cycle) begin
       fail($sformatf("bench: sweep burst went out in cycle %0d, planned %0d", line_half_cycle[pc][slot][half], burst_cycle));
@@ -1655,14 +1768,16 @@ module peebles_ecc_tb;
     isolated_scrub_case("other pc of the channel", 2, 3, 12, 13, 9, 13, 13, 0);
     isolated_scrub_case("input register", 3, 3, 0, 0, -1, -1, -1, 0);
 
-    // snoop swept across the burst, with scrub_ready high and then toggling
+    // snoop swept across the burst on every pc, with scrub_ready high and then toggling
     passes = steps(0, 1);
     offsets = steps(-15, 15);
     foreach (passes[p]) begin
       @(posedge core_clk);
       scrub_ready_rate = (passes[p] == 0) ? 1000 : 500;
       foreach (offsets[i]) begin
-        sweep_case(offsets[i], (offsets[i] + 15 + passes[p]) % 4);
+        for (int pc = 0; pc < 4; pc++) begin
+          sweep_case(offsets[i], pc, pc);
+        end
       end
     end
 
@@ -1674,6 +1789,8 @@ module peebles_ecc_tb;
   task automatic test_same_address();
     int slot;
     int due;
+    int_list_t passes;
+    int_list_t offsets;
     logic [22:0] a;
     logic [22:0] b;
     logic [22:0] c;
@@ -1756,6 +1873,20 @@ module peebles_ecc_tb;
     @(posedge core_clk);
     scrub_ready_rate = 700;
     wait_cycles(60);
+
+    // a write of the other pc of the channel, same line address, swept across the burst;
+    // every scrub must still come out
+    passes = steps(0, 1);
+    offsets = steps(-1, 14);
+    foreach (passes[p]) begin
+      @(posedge core_clk);
+      scrub_ready_rate = (passes[p] == 0) ? 1000 : 500;
+      foreach (offsets[i]) begin
+        for (int pc = 0; pc < 4; pc++) begin
+          sweep_case(offsets[i], pc, pc ^ 1);
+        end
+      end
+    end
 
     drain();
     check_memory();
@@ -2082,6 +2213,26 @@ module peebles_ecc_tb;
       wait_cycles(40);
       check_counters();
     end
+
+    // PROTOCOL up to just below saturation, then past it, from slot errors on every pc
+    protocol_events(16'hFFF0);
+    protocol_events(32'h10000 + 400);
+  endtask
+
+  task automatic protocol_events(int target);
+    @(posedge core_clk);
+    allocate_enable = 0;
+    bad_slot_rate = 1000;
+    start_traffic(1000);
+    while (expect_protocol < target) begin
+      @(posedge core_clk);
+    end
+    for (int pc = 0; pc < 4; pc++) begin
+      gen_rate[pc] = 0;
+    end
+    bad_slot_rate = 0;
+    allocate_enable = 1;
+    check_counters();
   endtask
 
   task automatic test_hazard_full();
@@ -2260,6 +2411,7 @@ module peebles_ecc_tb;
     scrub_ready = 1'b0;
     watch_pc = -1;
     watch_addr = '0;
+    rotation_port = -1;
     prev_scrub_valid = 1'b0;
     prev_scrub_ready = 1'b0;
     scrub_model = SCRUB_ON;
