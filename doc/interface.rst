@@ -402,8 +402,10 @@ Return order, latency and throughput
 
 After a core reset, the lines of each PC complete their transfers in slot order 0, 1, 2 and so on,
 modulo 96, across both return ports together. Two lines of one PC are not valid on the two ports in
-the same cycle, so they do not transfer in the same cycle. Which port carries a line, and the
-interleaving of different PCs' lines, are free.
+the same cycle, so they do not transfer in the same cycle. Each cycle, a port that can take a line
+grants the first PC after its last grant, in the order PC0 to PC3 and round again, that has a
+complete head line and no line in the other port's registers. ret0 chooses first, and ret1 chooses
+among the rest. A controller must not depend on which port carries a line.
 
 The latency of a line is L = V - T - 1, where T is the cycle in which its last burst is presented and
 V is the first cycle in which the line is valid on a return port.
