@@ -404,7 +404,7 @@ After a core reset, the lines of each PC complete their transfers in slot order 
 modulo 96, across both return ports together. Two lines of one PC are not valid on the two ports in
 the same cycle, so they do not transfer in the same cycle. Each cycle, a port that can take a line
 grants the first PC after its last grant, in the order PC0 to PC3 and round again, that has a
-complete head line and no line in the other port's registers. ret0 chooses first, and ret1 chooses
+complete head line and none of whose lines waits in the other port's registers. ret0 chooses first, and ret1 chooses
 among the rest. A controller must not depend on which port carries a line.
 
 The latency of a line is L = V - T - 1, where T is the cycle in which its last burst is presented and
