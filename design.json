@@ -45,7 +45,7 @@
   "model": "model/peebles_ecc.py",
   "macros": ["fakeram7_64x256"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/peebles_ecc_func.sdc"]},
+  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/peebles_ecc_func.sdc", "constraints/peebles_ecc_shift.sdc"]},
   "goal": {"figure": "bench_return_bytes_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,440 @@
+===============================
+Peebles-ECC Implementation Flow
+===============================
+
+``peebles_ecc`` is implemented flat, from the RTL in ``rtl/`` to a legally placed database, by the
+team's own Yosys and OpenROAD scripts in ``flow/``. Each stage is one script and one make target,
+reads the checkpoint of the stage before it from ``build/peebles_ecc/`` and writes its own, so a
+stage can be run again alone. The kit is read where it is installed, in
+``$FLOW_HOME/platforms/asap7``. Its slow-corner Liberty files are unpacked into
+``build/peebles_ecc/lib`` at run time, because ABC reads no compressed files. The floorplan, the
+power grid and the port budgets follow *Peebles-ECC Specification*, sections Floorplan, Power grid
+and Clocks, resets and modes.
+
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Target
+     - Script
+     - Writes
+     - Contents
+   * - ``synth``
+     - ``flow/synth.tcl``
+     - ``synth.v``
+     - Yosys with ``read_slang``, flat mapping to the SS libraries, cell count in
+       ``reports/synth_stat.txt``
+   * - ``pins``
+     - ``flow/pin_order.py``
+     - ``flow/pins/base.txt``, ``flow/pins/eco.txt``
+     - pin order of both revisions, generated and committed
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``
+     - ``floorplan.odb``
+     - die from the synthesized area, rows, tracks, macros, halos, soft blockages, pins
+   * - ``pdn``
+     - ``flow/pdn.tcl``
+     - ``pdn.odb``
+     - taps, supply grid, supply connections
+   * - ``pdn-check``
+     - ``flow/pdn_check.tcl``
+     - ``reports/power_grid_*.txt``
+     - ``check_power_grid`` on VDD and VSS
+   * - ``scan``
+     - ``flow/scan_swap.tcl``
+     - ``scan.odb``
+     - every flop swapped to its scan flop, SE on ``scan_en``
+   * - ``gplace``
+     - ``flow/global_place.tcl``, ``flow/scan_stitch.tcl``
+     - ``gplace.odb``, ``chains.txt``
+     - timing-driven global placement, then the chains stitched by location
+   * - ``place``
+     - ``flow/place.tcl``, ``flow/congestion.tcl``
+     - ``placed.odb``
+     - repair at SS, detailed placement, timing, area, congestion and a picture in ``reports/``
+
+``make place`` runs every stage in order. ``flow/common.tcl`` holds what the OpenROAD stages share:
+the views, the parasitic estimate, the constraints and the checkpoint names. The settings are in
+``flow/settings.mk``, grouped by stage, and make exports them to the scripts. ``BUILD_DIR``,
+``THREADS`` (8), ``PIN_REVISION`` (``base`` or ``eco``) and ``HAZARD_ENTRIES`` (16, as decided in
+*First synthesis and the hazard table*) can be given on the command line. A stage is not rerun for a changed setting alone: remove its checkpoint, or use
+``make -B`` on it.
+
+
+Synthesis
+=========
+
+The RTL is read by ``read_slang`` with ``rtl/peebles_pkg.sv`` first. The kit's cells and
+``fakeram7_64x256`` are read from their Liberty files as black boxes, so the ``ICGx1_ASAP7_75t_R``
+cells of ``clock_gate`` and the SRAMs stay as instantiated. The design is flattened. Before flops are
+mapped, every register bit gets the name of the bit it holds with the suffix ``_reg`` (for example
+``u_ring.ctrl_held[0]_reg``), so that equivalence checking can pair registers by name.
+
+Flops are mapped to the LVT ``DFFHQNx*`` cells. ``DFFHQx4`` is excluded because it has no scan
+flop of the same footprint. Logic is mapped by ABC against the LVT and RVT libraries with a 1,000 ps
+delay target. SLVT is left to timing repair, which keeps it far under the 35% limit. The platform's
+own exclusions (``*x1p*``, ``*xp*``, ``SDF*``, ``ICG*``) apply as well.
+
+
+Floorplan
+=========
+
+The die is derived from the synthesized netlist. Flops are counted at the area of their scan flops,
+since the scan stage swaps every one of them. The figures of the current RTL are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Standard cells as synthesized
+     - 9,858 um2
+   * - Growth from ``DFFHQNx1`` to ``SDFHx1`` (18,476 flops)
+     - 1,347 um2
+   * - Macros, 13 x 33.25 um x 46.8 um
+     - 20,229 um2
+   * - Core at 50% utilization
+     - 62,869 um2
+   * - Core at 2.6:1, on the site and row grid
+     - 404.298 um x 155.250 um
+   * - Die, with a 1.08 um margin
+     - 406.458 um x 157.410 um
+
+The die is larger than the 383 um x 147 um of the specification's estimate because the standard
+cells take 11,205 um2 against the 8,000 um2 that the estimate assumed. ABC's buffer trees (3,763
+buffers) are removed after the die is set, since they are rebuilt with locations by repair.
+
+The SRAMs are found by master name and assigned by their hierarchical names
+(``g_lane[N].u_bank.g_bank[B].u_sram.u_ram`` and ``u_scrub.u_sram.u_ram``). Their origins lie on
+the site grid in x and on the 48 nm M4 pitch in y, so that their M4 pins fall on tracks. The north
+row is flush with the top of the core. Widths are rounded up to whole sites, so a pair takes
+80.568 um and the pin channel is 14.04 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 18 46
+
+   * - SRAM
+     - Orientation
+     - Row
+     - Position
+   * - bank 0
+     - MY (pins east)
+     - north
+     - west half of the lane's pair
+   * - bank 1
+     - R0 (pins west)
+     - north
+     - east half, across the pin channel
+   * - bank 2, PC0 and PC1
+     - MY (pins east)
+     - second
+     - under bank 0, pin edge on the line of the channel
+   * - bank 2, PC2 and PC3
+     - R0 (pins west)
+     - second
+     - under bank 1, pin edge on the line of the channel
+   * - scrub
+     - R0 (pins west)
+     - second
+     - centred in the centre column
+
+PC0 and PC1 start at the west edge of the core and PC2 and PC3 end at the east edge, which leaves a
+centre column of 82.0 um. The macro rows start 61.6 um above the core's bottom edge, clear of the
+45 um minimum for the south band. Rows are cut 2 um around every macro. Soft placement blockages
+cover each pin channel and 6 um below its mouth, and a 6 um strip along the pin edge of each bank 2
+and of the scrub SRAM, so that the placer leaves those channels to routing.
+
+
+Pins
+====
+
+``flow/pin_order.py`` writes the order of both revisions. South pins are given as an offset from the
+die's vertical centre line, so the file does not depend on the die width, and west pins as a height
+above the south edge. Within an interface the ports follow the port tables of
+*Peebles-ECC Interface*, and every bus runs in ascending bit order from west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Group
+     - Base, um from centre
+     - ECO, um from centre
+   * - ``rd0``
+     - -170.25 to -139.75
+     - same
+   * - ``rd1``
+     - -118.50 to -88.00
+     - same
+   * - ``ret0``
+     - -86.00 to -33.60
+     - same
+   * - ``snoop0``, ``snoop1``, ``core_reset_done``
+     - -32.50 to -27.50
+     - same
+   * - scrub port
+     - -26.40 to 3.50
+     - 56.10 to 86.00
+   * - ``ret1``
+     - 33.60 to 86.00
+     - -26.40 to 26.00
+   * - ``rd2``
+     - 88.00 to 118.50
+     - same
+   * - ``rd3``
+     - 139.75 to 170.25
+     - same
+
+The pitch is 0.1 um. The gap of 30 um between the scrub port and ``ret1`` moves the centre of
+``ret1`` by 60 um and that of the scrub port by 82.5 um in the ECO revision. The floorplan places
+each pin on the nearest free track of M5, M3 or M7, taken in turn, and skips the tracks under the
+supply straps that reach the pin band (the M5 straps, the M3 pads of their rail vias and the M7
+straps), so that every bus wire can leave the edge northward. The 136 west pins run from 44 um down
+to 3.5 um at a 0.3 um pitch on M4 and M6, clocks and resets first.
+
+
+Power grid
+==========
+
+Taps (``TAPCELL_ASAP7_75t_R``) are placed every 25 um in every row, including the short rows
+beside the macros, and at both ends of each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 18 48
+
+   * - Layer
+     - Width, spacing
+     - Pitch
+     - Use
+   * - M1, M2
+     - 0.018 um
+     - rows
+     - rails
+   * - M5
+     - 0.12, 0.072 um
+     - 10.8 um
+     - straps over the logic; every second one stops at the pin band
+   * - M5 (SRAM)
+     - 0.12, 0.072 um
+     - 5.4 um
+     - straps over each SRAM, joined to its M4 supply stripes
+   * - M6
+     - 0.288, 0.096 um
+     - 10.8 um
+     - straps above the pin band only
+   * - M7
+     - 0.544, 0.544 um
+     - 43.2 um
+     - joins M6 to M8
+   * - M8, M9
+     - 1.6, 1.6 um
+     - 28.8 um
+     - mesh, with the block's supply pins on M9
+
+The pin band is the 10.8 um strip along the south edge. To trim every second M5 strap there, the
+script puts temporary M5 obstructions over those straps before ``pdngen`` and removes them after.
+The vias from M6 to M7 are given a cut pitch of 0.34 um by 0.08 um and those from M8 to M9 one of
+0.114 um, because the default arrays break the deck's cut spacing. M8 and M9 have no resistance in
+the platform, so ``flow/common.tcl`` sets 8.4e-3 and 8.9e-3 ohm/um from the extraction rules.
+The pdn stage fails when a supply pin is off VDD or VSS, and ``pdn-check`` runs
+``check_power_grid`` on both nets. It takes about two minutes a net, so it runs beside placement.
+
+
+Scan
+====
+
+Every ``DFFHQNx*`` becomes the ``SDFHx*`` of the same drive and threshold. ``swapMaster`` refuses
+a master with more pins, so the scan stage creates the scan flop under the flop's name, moves CLK, D
+and QN over and connects SE to ``scan_en``.
+
+After global placement, ``flow/scan_stitch.tcl`` traces each flop's clock back through buffers and
+clock gates to ``core_clk`` or ``ring_clk``. Core flops are sorted by height and split into 16
+horizontal bands of equal count, one chain each. A chain runs east along the lower half of its band
+and back west along the upper half, so that it starts at ``scan_in[i]`` and ends at ``scan_out[i]``
+on the west edge. The ring flops form chain 16. A chain never ends on a flop that already drives a
+port, or on the first stage of a synchronizer (a flop of ``sync_cell`` or ``reset_sync`` holding
+``stages[0]``). The tie cells and buffers that held the scan outputs low are removed.
+``chains.txt`` lists each chain (index, clock, scan input, scan output, length) and its flops in
+shift order. SDFH has only QN, so every chain inverts at each flop.
+
+
+Placement
+=========
+
+Global placement is timing-driven with a target density of 0.55. One timing-driven pass at 30%
+overflow gave better slack than the default two, in half the run time. Routability-driven mode is
+off, since it reroutes the block several times and doubled the run without reaching its target,
+and the place stage reports congestion instead. The place stage repairs slew, capacitance and long
+wires, repairs setup at SS against the functional constraints, legalizes and mirrors cells. The
+RUDY estimate is built in a separate GUI session (``flow/congestion.tcl``), the only place where
+OpenROAD fills it.
+
+
+Constraints
+===========
+
+``constraints/peebles_ecc_func.sdc`` and ``constraints/peebles_ecc_shift.sdc`` are in ps and fF.
+Port delays count from the mean clock arrival at the registers through ``at_mean_arrival``, every
+input has a ``BUFx4_ASAP7_75t_R`` driver and every output a 4 fF load. Both modes have 30 ps setup
+and 10 ps hold uncertainty, 5% early and late derates on cells and nets, and 10% on the SRAM, whose
+setup and hold checks are raised in both analyses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Clock
+     - func, max
+     - shift, max
+   * - ``rdN_*``
+     - ``core_clk``
+     - 400 ps (ECO 500)
+     - 500 ps
+   * - ``retN_*``, ``retN_ready``
+     - ``core_clk``
+     - 420 ps (ECO 520)
+     - 520 ps
+   * - scrub port, ``snoopN_*``
+     - ``core_clk``
+     - 450 ps
+     - 500 / 520 ps
+   * - ``core_reset_done``
+     - ``core_clk``
+     - 420 ps
+     - 520 ps
+   * - ``ring_in``, ``ring_out``
+     - ``ring_clk``
+     - 4,000 ps
+     - 4,000 ps
+   * - ``scan_in``, ``scan_out`` (chain 16 on ``ring_clk``)
+     - ``core_clk``
+     - 400 / 420 ps
+     - 4,000 ps
+   * - ``scan_en``, ``test_mode``
+     - ``core_clk``
+     - 400 ps, held at 0
+     - 4,000 ps, held at 1
+
+The ECO budgets are chosen by the Tcl or environment variable ``revision`` (``REVISION``), which is
+``base`` unless set to ``eco``. All minimum delays are 0. In shift mode both clocks have a 10 ns
+period and the functional ports take the larger budget of either revision.
+
+The exceptions are the same in both modes, except for the resets:
+
+* In func mode each reset pin reaches only the first flop of its synchronizer. It has a zero input
+  delay, a 1,000 ps ``set_max_delay -ignore_clock_latency`` and no hold check. In shift mode the
+  resets bypass the synchronizers and are timed as ordinary inputs.
+* From the ring sending registers (``ctrl_req``, ``ctrl_held``, ``status_ack``) to ``core_clk``, and
+  from the core sending registers (``status_req``, ``status_held``, ``ctrl_ack``) to ``ring_clk``:
+  1,000 ps ``set_max_delay -ignore_clock_latency`` and no hold check. The held words are stable for
+  two synchronizer cycles before their toggle lands.
+
+When ``clock_tree_built`` is 1 the constraints set the clocks propagated, and ``at_mean_arrival``
+then names a reference register. In shift mode OpenSTA passes no clock edge through a clock gate
+whose SE is held at 1, so OpenROAD leaves the gated registers untimed there. Sign-off times them.
+
+
+Checks
+======
+
+``make ci-flow`` runs the flow through global placement, the grid check beside it, and then:
+
+* ``flow/ci_checks.tcl`` once per mode. Reading the constraints fails on any object query that
+  matches nothing. ``check_setup`` must be clean (in shift mode without the unclocked and
+  unconstrained categories, for the reason above). Every macro must be fixed, inside the core, on
+  the manufacturing grid, in an orientation that its LEF allows and clear of the others. Every
+  supply pin must be connected, and VDD and VSS must have block pins.
+  The script was seen to fail on a pattern that matches no port, on a database without scan chains
+  (every SI unconstrained, repair buffers without supply connections) and on two overlapping SRAMs.
+* ``scripts/check_floorplan.py`` on ``gplace.odb``. ``make check-floorplan`` runs it on
+  ``placed.odb``, where it also holds every legalized cell out of the macro halos.
+
+``scripts/check_floorplan.py`` checks the core's aspect ratio and its utilization (from 49% to the
+60% of ``PLACE_MAX_UTILIZATION``), rows and cells against the halos, a soft blockage over each pin
+channel, the SRAMs' rows, orientations, channel width and order, every port's edge, layer, position
+and order against the pin file, track spacing on each layer and clearance from the supply straps,
+the 17 chains in ``chains.txt`` against the netlist (clock, order through any repair buffers, SE,
+balance, the last flop), and the routing layers against the specification's ``top_layer`` with the
+supply pins on M9. It fails on a bad input: with bank 0 of PC2 turned to R0 and two ``rd1_data``
+pins exchanged, it reported the orientation, the channel, the pin position and the pin order.
+
+
+Results
+=======
+
+The figures below come from one run of ``make clean-flow``, ``make ci-flow``, ``make place`` and
+``make check-floorplan`` with 8 threads on the current RTL. Timing is at SS only, before the clock
+tree (ideal clocks) and with placement-estimated parasitics, and the SRAM timing rests on its
+typical-only view, so the slacks are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Cells after synthesis, including 18,476 flops, 56 clock gates and 13 SRAMs
+     - 60,912
+   * - Cells after placement, without taps and SRAMs
+     - 63,760
+   * - Utilization after placement (cells, taps and SRAMs over the core)
+     - 51.0%
+   * - SLVT cells
+     - 0
+   * - Worst setup slack at SS, func mode
+     - +3.9 ps
+   * - Total negative slack
+     - 0
+   * - RUDY peak, and bins over 100%
+     - 162%, 3,078 of 196,788
+   * - Scan chains
+     - 16 of 1,142 or 1,143 flops, ring chain of 200
+
+The worst paths are the crossbar's grant loop from ``g_lane[0].u_bank.head_valid_reg`` through the
+allocation in the centre column to ``g_lane[3].u_bank.head_valid_reg`` (+3.9 ps, 22 cells over
+about 300 um), the snoop compare that clears ``u_scrub.stage_data[3]`` (+29.7 ps), and the write
+data of the scrub SRAM (+39 ps). The RUDY peak lies in the centre column around the scrub SRAM, where
+the head data of the four lanes meet the crossbar. Global routing has not been run on this placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Run time (8 threads)
+     - In ``ci-flow``
+   * - ``synth``
+     - 184 s
+     - yes
+   * - ``floorplan``
+     - 25 s
+     - yes
+   * - ``pdn``
+     - 25 s
+     - yes
+   * - ``pdn-check``
+     - 267 s, beside ``scan`` and ``gplace``
+     - yes
+   * - ``scan``
+     - 21 s
+     - yes
+   * - ``gplace``
+     - 337 s
+     - yes
+   * - CI checks, side by side
+     - 45 s
+     - yes
+   * - ``place``, with the congestion estimate
+     - 139 s
+     - no
+
+``make ci-flow`` took 686 s from a clean build directory with the checks run one after another, and
+about 640 s once they ran side by side.

@@ -1,0 +1,63 @@
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+set design $::env(DESIGN)
+set_thread_count $::env(THREADS)
+
+# kit timing groups on output pins, and pins snapped to the die edge
+suppress_message STA 1212
+suppress_message PPL 70
+
+# kit views
+proc read_views {} {
+  global platform build
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $::env(FLOW_VT) {
+    set tag [string map {VT ""} $vt]
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  read_lef $::env(SRAM_LEF)
+  read_libraries
+}
+
+# the kit's libraries go first, because the SDC takes its units (ps, fF) from the first one read
+proc read_libraries {} {
+  global build
+  foreach vt $::env(FLOW_VT) {
+    foreach lib [lsort [glob $build/lib/asap7sc7p5t_*_${vt}_SS_*.lib]] {
+      read_liberty $lib
+    }
+  }
+  read_liberty $::env(SRAM_LIB)
+}
+
+proc open_stage {stage} {
+  global build
+  read_db $build/$stage.odb
+  read_libraries
+}
+
+proc set_parasitics {} {
+  global platform
+  source $platform/setRC.tcl
+  # the platform leaves M8 and M9 without resistance, which stops the grid analysis
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+proc read_constraints {{mode func}} {
+  global design
+  read_sdc constraints/${design}_$mode.sdc
+}
+
+proc write_stage {stage} {
+  global build
+  write_db $build/$stage.odb
+}
+
+proc dont_use_cells {} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    set_dont_use [get_lib_cells */$pattern]
+  }
+}
