@@ -15,7 +15,9 @@ unit-reorder: $(ROB_BUILD)/reorder_bank_tb/Vreorder_bank_tb $(ROB_BUILD)/return_
 	status=$$?; cat $(ROB_BUILD)/return_xbar_tb.log; exit $$status
 
 $(ROB_BUILD)/reorder_bank_tb/Vreorder_bank_tb: $(ROB_BANK_SOURCES) tests/unit/lint.vlt
+	@mkdir -p $(@D)
 	$(ROB_VERILATOR) --Mdir $(@D) --top-module reorder_bank_tb -o $(@F) $(ROB_BANK_SOURCES)
 
 $(ROB_BUILD)/return_xbar_tb/Vreturn_xbar_tb: $(ROB_XBAR_SOURCES) tests/unit/lint.vlt
+	@mkdir -p $(@D)
 	$(ROB_VERILATOR) --Mdir $(@D) --top-module return_xbar_tb -o $(@F) $(ROB_XBAR_SOURCES)

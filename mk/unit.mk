@@ -14,9 +14,11 @@ unit-decoder: $(UNIT_BUILD)/rs_decoder_tb/Vrs_decoder_tb $(UNIT_BUILD)/ecc_input
 	status=$$?; cat $(UNIT_BUILD)/ecc_input_tb.log; exit $$status
 
 $(UNIT_BUILD)/rs_decoder_tb/Vrs_decoder_tb: $(UNIT_DECODER_SOURCES) tests/unit/lint.vlt
+	@mkdir -p $(@D)
 	$(UNIT_VERILATOR) --Mdir $(UNIT_BUILD)/rs_decoder_tb --top-module rs_decoder_tb -o Vrs_decoder_tb \
 		$(UNIT_DECODER_SOURCES)
 
 $(UNIT_BUILD)/ecc_input_tb/Vecc_input_tb: $(UNIT_INPUT_SOURCES) tests/unit/lint.vlt
+	@mkdir -p $(@D)
 	$(UNIT_VERILATOR) --Mdir $(UNIT_BUILD)/ecc_input_tb --top-module ecc_input_tb -o Vecc_input_tb \
 		$(UNIT_INPUT_SOURCES)

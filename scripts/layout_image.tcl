@@ -1,3 +1,3 @@
 read_db $::env(IMAGE_DB)
-gui::show "source scripts/layout_image_view.tcl" false
+save_image -resolution 0.25 -display_option {{Layers/*} false} $::env(IMAGE_PNG)
 exit
