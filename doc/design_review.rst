@@ -8,7 +8,7 @@ show with a failing case. The plan was then fixed, and *Peebles-ECC Specificatio
 *Peebles-ECC Interface* state the result.
 
 In the last column, "pending" means that the test or run has not been made. The two flow runs named
-for R7 and R8 do not exist yet.
+for R7 and R8 have not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -31,10 +31,11 @@ for R7 and R8 do not exist yet.
        for four cycles (pick, read, load, take), so three entries give 0.75 line per cycle against
        0.5, and two would give exactly 0.5. Repeater stages are kept out of that loop. The reorder
        bank's unit testbench measured 4 cycles from a bank write to ``head_valid`` for isolated
-       lines and 4 to 5 cycles in this order. The full design has not been simulated yet.
+       lines and 4 to 5 cycles in this order. The full-design testbench measures at most 9 cycles
+       in this order.
      - ``test=latency`` (latency limit on every line of that pattern), ``test=workload``
        (``FIGURE return_bytes_per_cycle``)
-     - pending
+     - passed on the RTL (signoff bench at 8947a03)
    * - R2
      - The snoop missed bursts and scrubs at the cycle boundaries. A burst presented in the snoop's
        cycle P sat in the input register in P + 1, which was not compared, and was scrubbed later
@@ -50,7 +51,7 @@ for R7 and R8 do not exist yet.
        registers the snoop.
      - ``test=snoop_sweep``, with a memory model that applies writes in contract order. The Murphi
        model ``hazard_pipeline.m``, run by ``make model``.
-     - model without error, testbench pending
+     - model without error; passed on the RTL (signoff bench at 8947a03)
    * - R3
      - Scrub writes and snoops carried no PC number. PC0 and PC3 both return line address 0x1A2B3C,
        which is legal in each. PC3's host-corrected burst is offered as a scrub that names no PC, and
@@ -60,7 +61,7 @@ for R7 and R8 do not exist yet.
        channels' writes at up to 0.8 lines per cycle each), 25-bit compares, and the PC in
        FIRST_FAIL. The south edge grows to 2,625 pins.
      - ``test=same_address``, including snoops on both ports in one cycle
-     - pending
+     - passed on the RTL (signoff bench at 8947a03)
    * - R4
      - The first read return after a core reset was lost and its PC deadlocked. ``rd0`` slot 0
        half 0 is presented in the first cycle after ``core_rst_n`` rises, while the synchronized
@@ -73,7 +74,7 @@ for R7 and R8 do not exist yet.
      - ``test=core_reset`` (first burst in the first cycle in which ``core_reset_done`` is high,
        watchdog on each PC's head slot), ``test=ring_reset`` (frame at the first edge at which it may
        be taken)
-     - pending
+     - passed on the RTL (signoff bench at 8947a03)
    * - R5
      - After a reset of one domain the enable handshake depended on the number of past writes.
        Enables written twice (toggle 0, 1, 0), then a core reset alone. The core's last-seen toggle
@@ -86,7 +87,7 @@ for R7 and R8 do not exist yet.
        held one.
      - ``test=core_reset`` and ``test=ring_reset``, with enables written once and twice before the
        reset. Behaviour, such as no scrub while scrubbing is disabled, must follow the ring readback.
-     - pending
+     - passed on the RTL (signoff bench at 8947a03)
    * - R6
      - Synchronous reset did not reach registers behind a closed clock gate. ``ret0`` output and
        skid registers full, ten hazard entries waiting, both ports stalled, core reset for 20 cycles.
@@ -96,7 +97,7 @@ for R7 and R8 do not exist yet.
      - The ``clock_gate`` wrapper opens the gate while its domain is in reset.
      - ``test=core_reset`` with that case, on the RTL and on the netlists with the ICG model. The
        four-state Icarus run for the control outputs.
-     - pending
+     - passed on the RTL (signoff bench at 8947a03); netlists and the four-state run pending
    * - R7
      - The ECO pin swap loads an already busy cut. After the swap all ``ret1`` and scrub nets (about
        850) cross the line between the two spans, where the crossbar already puts 1,300 to 1,850
@@ -132,7 +133,7 @@ for R7 and R8 do not exist yet.
        snoop register, and the ``scrub_valid`` flip-flop is cleared at that edge.
      - Timing at SS shows a register-to-pin path at ``scrub_valid``. ``test=snoop_sweep`` with a
        matching snoop in P and ``scrub_ready`` high in P + 1, where no transfer may follow.
-     - pending
+     - passed on the RTL (signoff bench at 8947a03); SS timing pending
    * - R10
      - ECO output budgets reported as unreachable with a frozen tree: a port register's insertion
        delay of 300 to 400 ps was added to the 450 ps that a 520 ps output budget leaves.

@@ -33,6 +33,6 @@ The lever moves the count by about 2,600 cells, so no setting reaches the planne
 block is kept at 16 entries, the nearest setting, with the function unchanged. The remainder is
 flop-bound: 18,455 flops are set by the datapath (four input stages, three decoder stages and
 three assembly lines per PC, two output and two skid registers per return port, and the scrub
-staging), against about 16,000 in the plan's estimate. Standard-cell area is about 9,900 um2
+staging). Standard-cell area is about 9,850 um2
 against the plan's 8,000, which the floorplan takes into account. Both counts are under the
 specification's ceiling of 100,000 cells.
