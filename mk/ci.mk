@@ -9,7 +9,7 @@ CI_STEPS = model-test unit ci-signoff ci-flow ci-early
 unit: unit-decoder unit-reorder unit-ring
 
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/signoff -j $(SIGNOFF_JOBS)
 
 ci-early: $(BUILD_DIR)/gplace.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/gplace.odb --out $(CI_OUT)/early -j $(SIGNOFF_JOBS)
