@@ -38,3 +38,13 @@ figures are blank where the run stopped before that stage.
      -
      - not recorded
      - *First placement of the full block*
+   * - global route trial (development database)
+     - not committed (flow in development)
+     - global route
+     - -141.7
+     - -24,345
+     - -98.4
+     - 0
+     -
+     - not recorded
+     - *Global route trial after a first clock tree*
