@@ -1,0 +1,68 @@
+source flow/common.tcl
+
+# a checkpoint with the kit's libraries of each corner; the slow corner goes first, because
+# the SDC takes its units from the first library read
+proc open_corners {stage corners} {
+  global build
+  read_db $build/$stage.odb
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach vt $::env(FLOW_VT) {
+      foreach lib [lsort [glob $build/lib/asap7sc7p5t_*_${vt}_${corner}_*.lib]] {
+        read_liberty -corner $corner $lib
+      }
+    }
+    # the SRAM has a typical view only, derated in the SDC
+    read_liberty -corner $corner $::env(SRAM_LIB)
+  }
+}
+
+# the platform's clock wire estimate is 51 ohm/um, but the tree is routed on M5 and above
+proc clock_wires {} {
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+proc stage_parasitics {stage} {
+  if {$stage in {groute}} {
+    estimate_parasitics -global_routing
+  } elseif {$stage in {route final}} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+proc report_slack {title} {
+  puts "$title"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+  foreach corner $::env(TIMING_CORNERS) {
+    report_checks -path_delay max -scenes $corner -format end -group_path_count 3
+    report_checks -path_delay min -scenes $corner -format end -group_path_count 3
+  }
+}
+
+# latency of the rising edge at a pin at one corner, midway between early and late
+proc rising_arrival {pin clock corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene name]
+          && $scene eq $corner && $name eq $clock} {
+        lappend times [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}

@@ -1,0 +1,38 @@
+source flow/common.tcl
+read_db $build/groute.odb
+set reports $build/reports
+file mkdir $reports
+
+# the router's run time is set by this count alone
+set_thread_count $::env(ROUTE_THREADS)
+
+if {![grt::have_routes]} {
+  error "groute.odb holds no global routes"
+}
+
+# decap and fill go in before routing, because decap's M1 shapes would break spacing to finished
+# wires; decap takes every gap that it fits
+filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+global_connect
+check_placement
+
+# detailed route
+detailed_route \
+  -output_drc $reports/route_drc.rpt \
+  -output_maze $reports/route_maze.log \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -drc_report_iter_step 10 \
+  -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "droute: $violations violations left"
+
+# antennas: none in this kit's rules, see the global route stage
+set antennas [check_antennas -report_file $reports/antenna_route.txt]
+report_design_area
+
+if {$violations || $antennas || ![design_is_routed]} {
+  write_db $build/route_failed.odb
+  error "detailed route left $violations violations, $antennas antenna nets or open nets, see route_failed.odb"
+}
+write_stage route

@@ -1,0 +1,66 @@
+source flow/backend.tcl
+open_corners cts $::env(TIMING_CORNERS)
+set_parasitics
+clock_wires
+set clock_tree_built 1
+read_constraints
+dont_use_cells
+set reports $build/reports
+file mkdir $reports
+
+# global route
+# congestion is allowed here so that the database and the congestion map are kept for diagnosis;
+# the stage fails below if any overflow is left
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+pin_access
+global_route \
+  -congestion_iterations $::env(CONGESTION_ITERATIONS) \
+  -congestion_report_file $reports/congestion.rpt \
+  -allow_congestion \
+  -verbose
+
+proc overflow {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^violation type} [read $file]]
+  close $file
+  return $count
+}
+set congested [overflow $reports/congestion.rpt]
+puts "groute: $congested congested gcells after the first pass"
+
+# timing on the global routes
+estimate_parasitics -global_routing
+report_slack "groute: before repair"
+
+# repair on global-route parasitics, then reroute what moved
+if {!$congested} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt -allow_congestion
+  check_placement
+  set congested [overflow $reports/congestion_repair.rpt]
+  estimate_parasitics -global_routing
+  report_slack "groute: after repair"
+}
+
+# antennas
+# the ASAP7 technology LEF states no antenna rules, so the check has nothing to find; it stays so
+# that a kit with rules stops here
+set antennas [check_antennas -report_file $reports/antenna_groute.txt]
+if {$antennas} {
+  repair_antennas -iterations 5
+  check_placement
+}
+
+report_design_area
+if {$congested} {
+  write_db $build/groute_failed.odb
+  error "global route left $congested congested gcells, see $reports/congestion.rpt and groute_failed.odb"
+}
+write_stage groute
