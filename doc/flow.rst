@@ -438,3 +438,215 @@ the head data of the four lanes meet the crossbar. Global routing has not been r
 
 ``make ci-flow`` took 686 s from a clean build directory with the checks run one after another, and
 about 640 s once they ran side by side.
+
+
+Back-end stages
+===============
+
+The back half of the flow takes the placed database to a routed, filled layout, its GDS and the
+views handed to chip integration. Each stage is a make target that reads the checkpoint of the
+stage before it from ``$(BUILD_DIR)`` and writes its own, so a stage can be rerun alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 18 50
+
+   * - Target
+     - Script
+     - Writes
+     - Work
+   * - ``cts``
+     - ``flow/cts.tcl``
+     - ``cts.odb``
+     - clock trees, SRAM clock branches, setup and hold repair at SS and FF, legalization
+   * - ``groute``
+     - ``flow/groute.tcl``
+     - ``groute.odb``
+     - global route, repair on global-route parasitics, antenna check
+   * - ``route``
+     - ``flow/droute.tcl``
+     - ``route.odb``
+     - decap and fill, detailed route
+   * - ``finish``
+     - ``flow/finish.tcl``, ``flow/gds.py``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
+     - remaining fill, netlist, DEF and GDS
+   * - ``views``
+     - ``flow/views.tcl``
+     - ``views/``
+     - LEF abstract, Liberty and SPEF for each corner, netlist, SDC
+   * - ``signoff``
+     -
+     -
+     - ``signoff run`` and the project's own checks
+
+The settings of these stages are in ``mk/backend.mk``. ``BUILD_DIR`` is taken from the
+environment, as for the earlier stages.
+
+
+Corners
+=======
+
+Timing repair sees the SS and FF corners in one session, each with the kit's LVT, RVT and SLVT
+libraries, and the SRAM's typical view in both, derated by the constraints. The slow corner is
+read first, because the constraints take their units from the first library.
+
+The kit's RVT FF library of simple cells (``asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120``, a link to a
+later release) splits the XOR, XNOR and half-adder arcs by input state, while the SS library does
+not. In a session with both corners OpenSTA cannot pair those arcs (STA-1111), and those cells are
+timed with their SS delay at FF. Hold at FF on paths through them is therefore optimistic in the
+flow. Sign-off times each corner in a session of its own and is not affected.
+
+
+Clock tree
+==========
+
+``core_clk`` and ``ring_clk`` each get a tree of their own from their west-edge pins. The core tree
+runs from the pin to the centre of the die, where its root buffer sits, and branches from there
+to the clock gates and the register leaves. Tree buffers are ``BUFx16f`` at the root and
+``BUFx12f`` or ``BUFx16f`` elsewhere, all LVT like the flip-flops, so that the tree scales with the
+registers between corners. SLVT buffers are kept out of the tree. The tree is estimated with M5
+resistance and capacitance, since the platform's default clock wire (51 ohm/um) is more than twice
+M5's, and clock nets are routed on M4 to M7. The ring tree is a small tree at the west edge.
+
+The register tree is built with the SRAM clock pins disconnected, because the tree builder would
+otherwise balance them with the registers.
+
+SRAM clock branches
+-------------------
+
+Each SRAM clock pin has a branch of its own that leaves the core tree ahead of the register
+leaves. The lead of the SRAM clock over the mean register arrival must lie in a window:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Bound
+     - Value
+     - Reason
+   * - Lead at FF, at least
+     - 78 ps
+     - SRAM hold of 55 ps with 10 ps uncertainty, with a margin
+   * - Lead at SS, at most
+     - 160 ps
+     - The read data must not reach the assembly registers before their hold time. The SRAM's
+       earliest clock-to-output is 196 ps (typical view less 10%), and the assembly registers sit
+       behind clock gates, about 40 ps later than the mean.
+
+A branch is a transport chain of ``BUFx16f`` LVT buffers at most 90 um apart, the last one at the
+SRAM pin, followed by ``BUFx12f`` RVT delay buffers beside the pin. Wire delay barely changes
+between corners, while the RVT buffers slow down from FF to SS more than the LVT register tree,
+so delay buffers add lead at SS while taking little of it at FF. Each branch is fed from an early
+net of the core tree: the trunk or the first levels of the tree, never the pin's own net, whose
+every extra load slows the whole tree.
+
+The script tries, for each SRAM, the three early nets from which the transport is expected to
+arrive first at FF, measures them and keeps the earliest. It then adds delay buffers until the
+SS lead is inside the window, as long as the FF lead keeps its minimum, and corrects by one buffer
+where the estimate was off. Arrivals are taken after legalization on placement parasitics. The
+clock report (``scripts/clock_report.tcl``) measures the result again.
+
+The window cannot be met for the SRAMs of the two eastern lanes. The clock enters on the west
+edge, and the clock pins of the north-eastern SRAMs lie about 430 um from it. Repeated clock wire
+costs about 0.4 ps/um at FF, so their branches arrive after 190 ps at FF while the register mean
+is 271 ps. Their SRAM inputs rely on hold repair instead.
+
+Repair after the tree
+---------------------
+
+The functional constraints are read again with ``clock_tree_built`` set, so that the clocks are
+propagated and every port budget takes its reference pin from the built tree. Setup is repaired
+first, then hold with a margin of 20 ps while keeping setup, and the cells are legalized.
+
+
+Routing
+=======
+
+Global routing uses the platform's 25% reduction on M2 to M7, after pin access. The stage fails
+unless the route ends with no overflow, keeping ``groute_failed.odb`` and the congestion report
+``reports/congestion.rpt`` for inspection. Timing is then repaired again on global-route
+parasitics, and the moved cells are rerouted incrementally.
+
+The ASAP7 technology LEF states no antenna rules and the kit has no diode cell, so the antenna
+check finds nothing. It stays in the flow so that a violation would stop it.
+
+Decap and fill go into every free site before detailed routing, because the M1 shapes inside the
+decap cells would break spacing to wires that are already routed. The placer matches each filler
+to the threshold of its neighbours, so fillers of all three flavours are given. Detailed routing
+runs on 8 threads and must end with no violation and no open net.
+
+
+Finish and GDS
+==============
+
+The finish stage fills any gap left, writes ``final.odb``, ``final.def`` and ``final.v`` (without
+taps, decap and fill), and only then may anything extract parasitics, since extraction drops the
+router's patches.
+
+``flow/gds.py`` streams ``final.def`` with KLayout. It writes a run-time copy of the platform's
+``asap7.lyt`` and ``asap7.lyp`` next to the GDS, with the LEF files of the cells and the SRAM given
+by absolute path, because KLayout resolves relative LEF paths from the DEF's folder. The cells
+take their layout from the kit's GDS of each threshold. Pins are drawn on datatype 251 and
+their labels on datatype 2 of each metal, as the platform's layer map gives them. The kit has no
+layout for ``fakeram7_64x256``, which stays an abstract (``GDS_ALLOW_EMPTY``); any other cell
+without layout stops the stage.
+
+
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File in ``views/``
+     - Content
+   * - ``peebles_ecc.lef``
+     - abstract with pins and occupied layers
+   * - ``peebles_ecc_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models, clock latency inside, no source latency
+   * - ``peebles_ecc_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - extracted parasitics
+   * - ``peebles_ecc.v``
+     - final netlist
+   * - ``peebles_ecc_func.sdc``, ``peebles_ecc_shift.sdc``
+     - the constraints of each mode
+
+Each corner is written in a session that has only that corner's libraries, because with several
+loaded the fast model takes the slow clock-to-output. The kit has one set of extraction rules, so
+the three SPEF files hold the same resistance and capacitance.
+
+
+Back-end checks
+===============
+
+``make signoff`` runs ``signoff run`` on the configuration in ``signoff/`` and then the project's
+own checks. Every check runs, and the target fails if any fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Passes when
+   * - ``scripts/clock_report.tcl``
+     - at SS and FF, the SRAM clock pins lead the register mean by at least 75 ps at FF, and every
+       port register is within 30 ps of the mean; it also lists insertion delay and skew of the
+       SRAM pins, port registers, other registers and ring registers
+   * - ``scripts/scan_shift.py``
+     - a random pattern shifted through every chain of ``chains.txt`` in the final netlist comes
+       out of ``scan_out`` after as many cycles as the chain has flip-flops, inverted when that
+       number is odd (SDFH has only QN)
+   * - ``scripts/xcheck.py``
+     - in a four-state simulation of the RTL with random traffic and a reset of each domain alone,
+       ``ret0_valid``, ``ret1_valid``, ``scrub_valid``, ``core_reset_done`` and ``ring_out[47]``
+       are never unknown after the first reset
+   * - ``scripts/slvt_share.py``
+     - SLVT cells are at most 35% of the standard cells, taps, decap and fill left out
+
+The scan shift simulation uses the kit's behavioural cell models in Icarus, each flavour mapped to
+its RVT model. The scan flip-flop models get a 10 ps output delay in a wrapper, because the kit's
+models have none and would race a zero-delay clock tree. Icarus cannot read the RTL's
+multi-dimensional packed arrays, so the four-state check simulates the RTL after yosys has
+elaborated it, with processes mapped and nothing optimized.

@@ -54,26 +54,12 @@ foreach corner [list $slow $fast] {
   puts [format "cts: core_clk register mean at %s %.1f ps" $corner $register_mean($corner)]
 }
 
-# early nets of the core_clk tree: the pin's own net, the trunk and the first levels of the tree,
-# with their arrival at FF and the places of their pins
+# early nets of the core_clk tree: the trunk and the first levels of the tree, with their
+# arrival at FF and the places of their pins; the pin's own net is left alone, because every load
+# on it slows the whole tree
 set earliest [expr {$register_mean($slow) - $::env(SRAM_LEAD_MAX) - $::env(SRAM_TAP_MARGIN)}]
 set root [$block findNet core_clk]
-set places {}
-foreach pin [$root getITerms] {
-  lappend places [pin_centre $pin]
-}
-foreach port [$root getBTerms] {
-  set box [$port getBBox]
-  lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set root_arrival 1e12
-foreach pin [$root getITerms] {
-  set arrival [rising_arrival [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] core_clk $fast]
-  if {$arrival ne ""} {
-    set root_arrival [expr {min($root_arrival, $arrival)}]
-  }
-}
-set taps [list [list $root $root_arrival $places]]
+set taps {}
 set frontier [list $root]
 while {[llength $frontier]} {
   set frontier [lassign $frontier net]
@@ -124,7 +110,7 @@ proc build_branch {sram tap start delays} {
   lassign [pin_centre $pin] x1 y1
   set across [expr {abs($x1 - $x0)}]
   set total [expr {$across + abs($y1 - $y0)}]
-  set count [expr {1 + int(ceil($total / $spacing))}]
+  set count [expr {1 + int(ceil($total / double($spacing)))}]
   set name clkbuf_sram_[string map {\\ "" . _ \[ _ \] _} [$sram getName]]
   set source $tap
   set made {}
@@ -194,7 +180,7 @@ foreach sram $srams {
     set best_arrival 1e12
     foreach place $places {
       lassign $place px py
-      set count [expr {1 + int(ceil((abs($px - $x) + abs($py - $y)) / $spacing))}]
+      set count [expr {1 + int(ceil((abs($px - $x) + abs($py - $y)) / double($spacing)))}]
       if {$arrival + $stage * $count < $best_arrival} {
         set best_arrival [expr {$arrival + $stage * $count}]
         set best_place $place
