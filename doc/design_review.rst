@@ -143,3 +143,70 @@ for R7 and R8 have not been made yet.
        30 ps, counts. The margin itself is checked by the R7 run.
      - Trial ECO global route and SS timing of R7
      - pending
+
+
+Second review
+=============
+
+A second review read the plan and the requirements again, with the design already built. Each
+case was then given a directed test or check and run on the design as it stands. All four held
+for the plan as first written and are handled by the specification and the RTL, so no design
+change followed. Each check was seen to fail on a copy of the design with the fault put back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Run
+   * - S1
+     - A snoop misses the scrub that is loading into the scrub output register. In cycle P the
+       output register is empty, scrub A is in the SRAM read stage and a snoop of A's line is on
+       the pins. A compare against the output register alone finds nothing in P, A loads at the
+       end of P, and with ``scrub_ready`` high it transfers in P + 1, after the contract's cycle.
+     - high
+     - Already in the design. The snoop pins are compared with the next value of the output
+       register, which is the read stage's scrub while the register is empty, and a match keeps
+       ``scrub_valid`` low. The Murphi pipeline model has the same compare.
+     - ``test=snoop_sweep``: the isolated case S1 and offset +8 of the sweep on every PC produce
+       this alignment, and the scrub port monitor fails on a scrub still valid in the cycle after
+       a matching snoop. With the read stage left out of the compare, the run fails.
+     - passed on the RTL (signoff bench, this commit)
+   * - S2
+     - After a core reset alone the controller and the reorder banks disagree on slots. PC0 has
+       slots 40 to 60 in flight. The core restarts release at slot 0, but a controller that keeps
+       its state carries on at slot 61, and release stops for good at slot 40.
+     - high
+     - Already in the specification, and stated more fully: every slot is free from the cycle in
+       which ``core_reset_done`` falls, the controller drops the returns of reads issued before
+       it, and allocation restarts at slot 0 in increasing order modulo 96.
+     - ``test=core_reset``, last phase: every PC at slots 40 to 60 with both ports stalled, a core
+       reset, slot 0 on every PC in the first cycle that ``core_reset_done`` is high, returned
+       within the latency limit
+     - passed on the RTL (signoff bench, this commit)
+   * - S3
+     - A ring reply cannot be told from a request. The block's ring nodes are daisy-chained, and
+       a read answered by the first node with its hop count left at 0 is answered again by every
+       later node, so the host reads the last instance. A write would be repeated the same way.
+     - high
+     - Already in the design. The frame carries a done bit, set by the node that acts on it, and
+       a node passes a frame with done set unchanged.
+     - Ring unit testbench, two chained nodes: reads and writes with hop counts 0, 1 and 2, each
+       node's answer and enables checked. With done ignored, the phase fails in every clock pair.
+     - passed (``make unit-ring``)
+   * - S4
+     - The result of a device-uncorrectable burst with a correctable syndrome was open. With the
+       syndrome deciding, the line is tagged host-corrected and scrubbed, and wrong data is written
+       back with valid check bits.
+     - high
+     - Already in the specification and the reference model: tag rules apply in order, and
+       severity 3 gives tag 3 (poisoned) whatever the syndrome, with the data returned as received
+       and no scrub. The HOST_CORRECTED counter counts such a burst too, which is now said plainly.
+     - ``test=errors``, first phase: severity 3 with one data symbol, one check symbol, no error
+       and an uncorrectable pair on every PC, checked for tag, data, scrubs and counters. With the
+       located symbol winning over severity 3, the run fails.
+     - passed on the RTL (signoff bench, this commit)

@@ -382,7 +382,9 @@ stated in `Collisions and ordering`_ where it is defined.
 
 1. It presents bursts and snoops only while ``core_reset_done`` is high.
 2. It allocates the slots of each PC in increasing order modulo 96, from slot 0 after every core
-   reset, and it delivers both halves of every slot that it allocates.
+   reset, and it delivers both halves of every slot that it allocates. Every slot is free from the
+   cycle in which ``core_reset_done`` falls. The controller drops the read returns of reads that it
+   issued before that cycle and never presents them, since their lines are not returned.
 3. It reuses a slot only after that slot's line has completed a transfer on a return port, which it
    sees as ``retN_pc`` and ``retN_slot``. A burst for the reused slot may be presented from the cycle
    after that transfer.
@@ -515,7 +517,9 @@ acts on it, so a read in the frame after a write to the same register returns th
      - HOST_CORRECTED
      - ro
      - 0
-     - decoded bursts in which the decoder corrected a symbol, whatever the severity
+     - decoded bursts in which the decoder located one symbol in error, whatever the severity.
+       A burst of severity 3 is counted here and as POISONED, although its data is returned as
+       received.
    * - 0x03
      - POISONED
      - ro

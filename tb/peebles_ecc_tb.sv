@@ -566,6 +566,38 @@ module peebles_ecc_tb;
     snoop_queue[pc / 2].push_back(s);
   endfunction
 
+  // a burst with chosen error symbols, no error when position0 is negative and one when
+  // position1 is; the bench decoder must give the expected class and tag before it is queued
+  function automatic void chosen_burst(int pc, int slot, logic half, int due, logic [1:0] severity, int position0, int position1, logic [7:0] value, logic [1:0] decoder_class, logic [1:0] tag);
+    burst_t b;
+    logic [255:0] data;
+    logic [15:0] check;
+    decoded_t decoded;
+    b = new_burst(pc, slot, half, due);
+    b.severity = severity;
+    b.errors = (position0 < 0) ? 0 : (position1 < 0) ? 1 : 2;
+    b.position0 = position0;
+    b.position1 = position1;
+    b.value0 = value;
+    b.value1 = value;
+
+    data = memory_read(pc, b.addr, half);
+    check = encode(data);
+    if (b.errors > 0) begin
+      add_symbol_error(data, check, position0, value);
+    end
+    if (b.errors > 1) begin
+      add_symbol_error(data, check, position1, value);
+    end
+    decoded = reference_decode(data, check, severity);
+    if (decoded.decoder_class !== decoder_class || decoded.tag !== tag || (tag == TAG_POISON && decoded.data !== data)) begin
+      fail($sformatf("bench: severity %0d with symbols %0d and %0d decodes to class %0d tag %0d, expected class %0d tag %0d", severity, position0, position1, decoded.decoder_class, decoded.tag, decoder_class, tag));
+    end
+
+    line_scheduled[pc][slot][half] = 1'b1;
+    present_queue[pc].push_back(b);
+  endfunction
+
   // traffic generator of the controller model
 
   function automatic void generate_burst(int pc);
@@ -1522,6 +1554,46 @@ module peebles_ecc_tb;
     int due;
     int_list_t positions;
     int_list_t vectors;
+    logic [22:0] first_poisoned;
+    logic [31:0] record;
+
+    // severity 3 against every decoder class with scrubbing on, from cleared counters;
+    // a pair of equal symbols leaves S0 at zero, so that pattern can never be located
+    @(posedge core_clk);
+    drops_possible = 0;
+    scrubs_seen = 0;
+    due = cycle + 2;
+    for (int pc = 0; pc < 4; pc++) begin
+      slot = allocate_line(pc, random_line_addr());
+      if (pc == 0) begin
+        first_poisoned = line_addr[pc][slot];
+      end
+      chosen_burst(pc, slot, 1'b0, due, 2'd3, 5 + 7 * pc, -1, 8'h5A, 2'd1, TAG_POISON);
+      chosen_burst(pc, slot, 1'b1, due + 1, 2'd3, 32 + pc % 2, -1, 8'hC3, 2'd1, TAG_POISON);
+      slot = allocate_line(pc, random_line_addr());
+      chosen_burst(pc, slot, 1'b0, due + 2, 2'd3, -1, -1, 8'h00, 2'd0, TAG_POISON);
+      chosen_burst(pc, slot, 1'b1, due + 3, 2'd3, pc, 20 + pc, 8'h77, 2'd2, TAG_POISON);
+      slot = allocate_line(pc, random_line_addr());
+      chosen_burst(pc, slot, 1'b0, due + 4, 2'd3, 31 - pc, -1, 8'h01, 2'd1, TAG_POISON);
+      chosen_burst(pc, slot, 1'b1, due + 5, 2'd0, 9 + pc, -1, 8'hE4, 2'd1, TAG_HOST);
+    end
+    wait_cycles(40);
+
+    // only the severity 0 halves are scrubbed, and a located symbol counts whatever the severity
+    if (scrubs_seen != 4) begin
+      fail($sformatf("%0d scrubs from bursts of severity 3 and four host-corrected halves, expected 4", scrubs_seen));
+    end
+    wait_ring(RING_SETTLE);
+    expect_register(7'h01, "DEV_CORRECTED", 0, 0);
+    expect_register(7'h02, "HOST_CORRECTED", 16, 16);
+    expect_register(7'h03, "POISONED", 20, 20);
+    expect_register(7'h05, "SCRUB_DROPPED", 0, 0);
+    expect_register(7'h07, "SCRUBS_DONE", 4, 4);
+    ring_read(7'h08, record);
+    if (record !== {1'b1, 6'b0, 2'd0, first_poisoned}) begin
+      fail($sformatf("FIRST_FAIL reads %h after severity 3 on every pc, expected pc 0 line %h", record, first_poisoned));
+    end
+
     @(posedge core_clk);
     drops_possible = 1;
     ready_rate[0] = 900;
@@ -1895,6 +1967,9 @@ module peebles_ecc_tb;
 
   task automatic test_core_reset();
     logic [31:0] answer;
+    int slot;
+    int due;
+    int lines;
     @(posedge core_clk);
     drops_possible = 1;
     mix_severity = 100;
@@ -1950,6 +2025,76 @@ module peebles_ecc_tb;
     core_reset(10);
     wait_cycles(300);
     expect_scrubs(1, "after the second core reset");
+    drain();
+    check_counters();
+
+    // every pc brought to slot 40 with its lines returned
+    @(posedge core_clk);
+    due = cycle + 2;
+    for (int pc = 0; pc < 4; pc++) begin
+      lines = (40 - alloc_next[pc] + SLOTS) % SLOTS;
+      for (int i = 0; i < lines; i++) begin
+        slot = allocate_line(pc, random_line_addr());
+        directed_burst(pc, slot, 1'b0, due + 2 * i, 0, 2'd0);
+        directed_burst(pc, slot, 1'b1, due + 2 * i + 1, 0, 2'd0);
+      end
+    end
+    wait_cycles(2 * SLOTS + 30);
+
+    // slots 40 to 60 in flight: lines held in the stalled ports, lines with one half, bursts in the decoder
+    @(posedge core_clk);
+    ready_rate[0] = 0;
+    ready_rate[1] = 0;
+    scrub_ready_rate = 0;
+    due = cycle + 2;
+    for (int pc = 0; pc < 4; pc++) begin
+      for (int i = 0; i < 21; i++) begin
+        slot = allocate_line(pc, random_line_addr());
+        directed_burst(pc, slot, 1'b0, due + i, 0, 2'd0);
+      end
+      for (int i = 0; i < 21; i++) begin
+        directed_burst(pc, 40 + i, 1'b1, due + 21 + i, 1, 2'd0);
+      end
+    end
+    wait_cycles(21 + 12);
+    for (int pc = 0; pc < 4; pc++) begin
+      if (head[pc] != 40 || alloc_next[pc] != 61) begin
+        fail($sformatf("bench: pc %0d has head %0d and next slot %0d before the mid-range reset", pc, head[pc], alloc_next[pc]));
+      end
+    end
+
+    // slot 0 of every pc presented in the first cycle that core_reset_done is high
+    fork
+      core_reset(12);
+      begin
+        wait (core_phase == 1);
+        @(posedge core_clk);
+        ready_rate[0] = 1000;
+        ready_rate[1] = 1000;
+        scrub_ready_rate = 1000;
+        latency_check = 1;
+        for (int pc = 0; pc < 4; pc++) begin
+          slot = allocate_line(pc, random_line_addr());
+          directed_burst(pc, slot, 1'b0, 0, 0, 2'd0);
+          directed_burst(pc, slot, 1'b1, 0, 0, 2'd0);
+        end
+      end
+    join
+    wait_cycles(LATENCY_LIMIT + 4);
+    for (int pc = 0; pc < 4; pc++) begin
+      if (first_burst_cycle[pc] != first_ready_cycle) begin
+        fail($sformatf("bench: first burst on pc %0d in cycle %0d after the mid-range reset, core_reset_done high from cycle %0d", pc, first_burst_cycle[pc], first_ready_cycle));
+      end
+      if (head[pc] != 1 || outstanding[pc] != 0) begin
+        fail($sformatf("pc %0d: slot 0 not returned by cycle %0d after a core reset with slots 40 to 60 in flight (core_reset_done high from cycle %0d)", pc, cycle, first_ready_cycle));
+      end
+    end
+
+    // on past the slots that were in flight
+    @(posedge core_clk);
+    latency_check = 0;
+    start_traffic(1000);
+    wait_cycles(200);
     drain();
     check_counters();
   endtask

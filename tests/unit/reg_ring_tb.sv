@@ -70,6 +70,36 @@ module reg_ring_tb;
     .ev_done           (ev_done)
   );
 
+  // second node, fed from the first only while the chain is joined
+  bit          chained = 0;
+  logic [47:0] second_ring_out;
+  logic        second_core_ready;
+  logic        second_scrub_en;
+  logic [3:0]  second_dev_corrected = '0;
+  logic [3:0]  second_poisoned = '0;
+  logic [91:0] second_poison_addr = '0;
+  logic        second_done = 1'b0;
+
+  reg_ring second_node (
+    .ring_clk          (ring_clk),
+    .ring_rst          (ring_rst),
+    .core_clk          (core_clk),
+    .core_rst          (core_rst),
+    .scan_en           (1'b0),
+    .ring_in           (chained ? ring_out : 48'h0),
+    .ring_out          (second_ring_out),
+    .core_ready        (second_core_ready),
+    .scrub_en          (second_scrub_en),
+    .ev_dev_corrected  (second_dev_corrected),
+    .ev_host_corrected (4'b0),
+    .ev_poisoned       (second_poisoned),
+    .poison_addr       (second_poison_addr),
+    .ev_protocol       (8'b0),
+    .ev_dropped        (4'b0),
+    .ev_snoop_hit      (2'b0),
+    .ev_done           (second_done)
+  );
+
   int errors = 0;
   string phase = "power-on reset";
 
@@ -552,6 +582,125 @@ module reg_ring_tb;
     read_all();
   endtask
 
+  // one frame into the first node, seen leaving the first and then the second
+  task automatic chain_step(input logic [47:0] f, output logic [47:0] middle, output logic [47:0] r);
+    if ($realtime != ring_fall) begin
+      @(negedge ring_clk);
+    end
+    ring_in = f;
+    @(negedge ring_clk);
+    middle = ring_out;
+    ring_in = '0;
+    @(negedge ring_clk);
+    r = second_ring_out;
+  endtask
+
+  // answer is the value that the target node must return for a read
+  task automatic chain_access(input logic write, input logic [6:0] address, input logic [31:0] data,
+                              input logic [5:0] hop, input logic [31:0] answer);
+    logic [47:0] middle;
+    logic [47:0] r;
+    logic [47:0] expected_middle;
+    logic [47:0] expected;
+    string kind;
+    if (write) begin
+      kind = "write";
+    end else begin
+      kind = "read";
+    end
+    chain_step(frame(1'b1, write, 1'b0, hop, address, data), middle, r);
+    if (hop == 6'd0) begin
+      expected_middle = frame(1'b1, write, 1'b1, 6'd0, address, write ? data : answer);
+      expected = expected_middle;
+    end else if (hop == 6'd1) begin
+      expected_middle = frame(1'b1, write, 1'b0, 6'd0, address, data);
+      expected = frame(1'b1, write, 1'b1, 6'd0, address, write ? data : answer);
+    end else begin
+      expected_middle = frame(1'b1, write, 1'b0, hop - 6'd1, address, data);
+      expected = frame(1'b1, write, 1'b0, hop - 6'd2, address, data);
+    end
+    if (middle != expected_middle) begin
+      fail($sformatf("%s 0x%02h hop %0d: first node gave %h, expected %h", kind, address, hop, middle,
+                     expected_middle));
+    end
+    if (r != expected) begin
+      fail($sformatf("%s 0x%02h hop %0d: second node gave %h, expected %h", kind, address, hop, r,
+                     expected));
+    end
+  endtask
+
+  task automatic expect_enables(input logic first, input logic second, input string what);
+    if (scrub_en !== first || second_scrub_en !== second) begin
+      fail($sformatf("%s: scrub_en %b and %b, expected %b and %b", what, scrub_en, second_scrub_en,
+                     first, second));
+    end
+  endtask
+
+  task automatic two_nodes();
+    logic [31:0] second_value [9];
+    logic [2:0] second_ctrl;
+    second_ctrl = 3'b111;
+    chained = 1;
+
+    // events of the second node alone: five cycles of three corrections and a done, one poison
+    @(negedge core_clk);
+    #1;
+    second_dev_corrected = 4'b1011;
+    second_done = 1'b1;
+    second_poisoned = 4'b0100;
+    second_poison_addr[46 +: 23] = 23'h5A5A5;
+    @(negedge core_clk);
+    #1;
+    second_poisoned = '0;
+    repeat (4) @(negedge core_clk);
+    #1;
+    second_dev_corrected = '0;
+    second_done = 1'b0;
+    settle();
+    for (int a = 0; a < 9; a++) begin
+      second_value[a] = '0;
+    end
+    second_value[1] = 32'd15;
+    second_value[3] = 32'd1;
+    second_value[7] = 32'd5;
+    second_value[8] = {1'b1, 6'b0, 2'd2, 23'h5A5A5};
+    if (ctrl_model == second_ctrl) begin
+      fail("bench: both nodes hold the same CTRL, so a read cannot tell them apart");
+    end
+
+    // reads of every register: hop 0 answered by the first node, hop 1 by the second
+    second_value[0] = {29'b0, second_ctrl};
+    for (int a = 0; a < 9; a++) begin
+      chain_access(1'b0, 7'(a), $urandom, 6'd0, expected_read(7'(a)));
+      chain_access(1'b0, 7'(a), $urandom, 6'd1, second_value[a]);
+    end
+
+    // writes land in the node that the hop count names and nowhere else; the second node is
+    // written first, so that every write with hop 0 carries a value the second node does not hold
+    for (int round = 0; round < 4; round++) begin
+      if (round % 2 == 0) begin
+        second_ctrl = {2'b11, !second_ctrl[0]};
+        chain_access(1'b1, 7'h00, 32'hFFFF_FFF0 | 32'(second_ctrl), 6'd1, 32'h0);
+      end else begin
+        ctrl_model = {2'b11, !ctrl_model[0]};
+        chain_access(1'b1, 7'h00, 32'hFFFF_FFF0 | 32'(ctrl_model), 6'd0, 32'h0);
+      end
+      chain_access(1'b0, 7'h00, $urandom, 6'd0, {29'b0, ctrl_model});
+      chain_access(1'b0, 7'h00, $urandom, 6'd1, {29'b0, second_ctrl});
+      settle();
+      expect_enables(ctrl_model[0], second_ctrl[0], $sformatf("after a write with hop %0d", 1 - round % 2));
+    end
+
+    // a frame with hop 2 passes both nodes with done clear
+    chain_access(1'b1, 7'h00, 32'h0, 6'd2, 32'h0);
+    chain_access(1'b0, 7'h07, $urandom, 6'd2, 32'h0);
+    settle();
+    expect_enables(ctrl_model[0], second_ctrl[0], "after frames for a third node");
+    chain_access(1'b0, 7'h00, $urandom, 6'd0, {29'b0, ctrl_model});
+    chain_access(1'b0, 7'h00, $urandom, 6'd1, {29'b0, second_ctrl});
+    chained = 0;
+  endtask
+
   initial begin
     logic [47:0] r;
     for (int i = 0; i < 7; i++) begin
@@ -591,6 +740,8 @@ module reg_ring_tb;
       phase = $sformatf("core reset after %0d writes", writes);
       core_reset_alone(writes);
     end
+    phase = "two nodes";
+    two_nodes();
 
     if (errors == 0) begin
       $display("PASS reg_ring_tb, %0d core cycles", core_cycles);
