@@ -19,6 +19,13 @@ REPORTS = $(BUILD_DIR)/reports
 LIB_GROUPS = AO_%_SS_nldm_211120 INVBUF_%_SS_nldm_220122 OA_%_SS_nldm_211120 SIMPLE_%_SS_nldm_211120 SEQ_%_SS_nldm_220123
 KIT_LIBS = $(foreach vt,$(FLOW_VT),$(foreach group,$(LIB_GROUPS),$(BUILD_DIR)/lib/asap7sc7p5t_$(subst %,$(vt),$(group)).lib))
 
+# A stage is redone when the content of an input changes, not its date, so that a new checkout
+# keeps a build that is still current. A hash file is rewritten only when its hash changes.
+hashed = $(patsubst %,$(BUILD_DIR)/hash/%.sha,$(1))
+$(BUILD_DIR)/hash/%.sha: FORCE
+	@mkdir -p $(@D); sha256sum $* > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+FORCE:
+
 # run a stage, keep its log and its run time
 define stage
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -37,7 +44,7 @@ $(BUILD_DIR)/lib/%.lib:
 	else cp $(PLATFORM_DIR)/lib/NLDM/$*.lib $@; fi
 
 synth: $(BUILD_DIR)/synth.v
-$(BUILD_DIR)/synth.v: $(RTL_SOURCES) flow/synth.tcl $(KIT_LIBS)
+$(BUILD_DIR)/synth.v: $(call hashed,$(RTL_SOURCES) flow/synth.tcl flow/settings.mk) $(KIT_LIBS)
 	$(call stage,$(YOSYS) -c flow/synth.tcl,synth)
 
 pins: flow/pins/base.txt flow/pins/eco.txt
@@ -45,30 +52,31 @@ flow/pins/base.txt flow/pins/eco.txt &: flow/pin_order.py
 	$(PYTHON) flow/pin_order.py
 
 floorplan: $(BUILD_DIR)/floorplan.odb
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/common.tcl flow/pins/$(PIN_REVISION).txt
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(call hashed,flow/floorplan.tcl flow/pins.tcl flow/common.tcl \
+		flow/pins/$(PIN_REVISION).txt flow/settings.mk)
 	$(call stage,$(OPENROAD) flow/floorplan.tcl,floorplan)
 
 pdn: $(BUILD_DIR)/pdn.odb
-$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb flow/pdn.tcl flow/common.tcl
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb $(call hashed,flow/pdn.tcl flow/common.tcl)
 	$(call stage,$(OPENROAD) flow/pdn.tcl,pdn)
 
 pdn-check: $(REPORTS)/power_grid.done
-$(REPORTS)/power_grid.done: $(BUILD_DIR)/pdn.odb flow/pdn_check.tcl flow/common.tcl
+$(REPORTS)/power_grid.done: $(BUILD_DIR)/pdn.odb $(call hashed,flow/pdn_check.tcl flow/common.tcl)
 	$(call stage,$(OPENROAD) flow/pdn_check.tcl,pdn_check)
 	touch $@
 
 scan: $(BUILD_DIR)/scan.odb
-$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/pdn.odb flow/scan_swap.tcl flow/common.tcl
+$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/pdn.odb $(call hashed,flow/scan_swap.tcl flow/common.tcl)
 	$(call stage,$(OPENROAD) flow/scan_swap.tcl,scan)
 
 gplace: $(BUILD_DIR)/gplace.odb
-$(BUILD_DIR)/gplace.odb: $(BUILD_DIR)/scan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/common.tcl \
-		constraints/$(DESIGN)_func.sdc
+$(BUILD_DIR)/gplace.odb: $(BUILD_DIR)/scan.odb $(call hashed,flow/global_place.tcl flow/scan_stitch.tcl \
+		flow/common.tcl constraints/$(DESIGN)_func.sdc)
 	$(call stage,$(OPENROAD) flow/global_place.tcl,gplace)
 
 place: $(BUILD_DIR)/placed.odb
-$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/gplace.odb $(REPORTS)/power_grid.done flow/place.tcl flow/congestion.tcl \
-		flow/common.tcl constraints/$(DESIGN)_func.sdc
+$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/gplace.odb $(REPORTS)/power_grid.done $(call hashed,flow/place.tcl \
+		flow/congestion.tcl flow/common.tcl constraints/$(DESIGN)_func.sdc)
 	$(call stage,$(OPENROAD) flow/place.tcl,place)
 	$(call stage,$(OPENROAD_GUI) flow/congestion.tcl,congestion)
 

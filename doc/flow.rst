@@ -61,8 +61,12 @@ Stages
 the views, the parasitic estimate, the constraints and the checkpoint names. The settings are in
 ``flow/settings.mk``, grouped by stage, and make exports them to the scripts. ``BUILD_DIR``,
 ``THREADS`` (8), ``PIN_REVISION`` (``base`` or ``eco``) and ``HAZARD_ENTRIES`` (16, as decided in
-*First synthesis and the hazard table*) can be given on the command line. A stage is not rerun for a changed setting alone: remove its checkpoint, or use
-``make -B`` on it.
+*First synthesis and the hazard table*) can be given on the command line. A stage is rerun when
+the content of one of its inputs changes (the checkpoint before it, its scripts, the constraints
+it reads or ``flow/settings.mk``), and not when only a date changes, so a new checkout keeps a
+build that is still current. Make keeps a hash of each input under ``build/peebles_ecc/hash`` and
+rewrites it only when the hash changes. A setting given on the command line is not hashed: use
+``make -B`` on the stage.
 
 
 Synthesis
@@ -337,6 +341,16 @@ The exceptions are the same in both modes, except for the resets:
   1,000 ps ``set_max_delay -ignore_clock_latency`` and no hold check. The held words are stable for
   two synchronizer cycles before their toggle lands.
 
+The flow's stages read the functional constraints with three changes of their own
+(``flow_constraints`` in ``flow/common.tcl``), which the sign-off never sees. ``scan_en`` is
+released from its case analysis, so that the scan paths from each flop to the next one's SI pin are
+timed and get hold repair on the tree that the shift mode checks. Paths from ``scan_en`` itself are
+false, because the pin is held in the functional mode and has a 10 ns period in the other. A
+fanout limit of 24 makes repair build buffer trees for ``scan_en`` and the two reset nets, each with
+about 18,000 loads. Without these, ``scan_en`` stayed one unbuffered net, which cost the global
+router most of its run time, and the first placement with ``scan_en`` released showed -3.1 ns at
+every SE pin.
+
 When ``clock_tree_built`` is 1 the constraints set the clocks propagated, and ``at_mean_arrival``
 then names a reference register. In shift mode OpenSTA passes no clock edge through a clock gate
 whose SE is held at 1, so OpenROAD leaves the gated registers untimed there. Sign-off times them.
@@ -555,9 +569,19 @@ is 271 ps. Their SRAM inputs rely on hold repair instead.
 Repair after the tree
 ---------------------
 
+Before the tree is built, every switching port gets a buffer of its own (``buffer_ports``), so
+that hold repair has a net to pad between a pin and its register. ``scan_en`` and ``test_mode``
+are held by case analysis and are left out by the tool.
+
 The functional constraints are read again with ``clock_tree_built`` set, so that the clocks are
 propagated and every port budget takes its reference pin from the built tree. Setup is repaired
-first, then hold with a margin of 20 ps while keeping setup, and the cells are legalized.
+first, then hold with a margin of 20 ps while keeping setup, and the cells are legalized. Hold
+needs a buffer on most scan paths and on every input path. Scan paths join neighbouring
+flip-flops that hang on different branches of the tree, and with 440 ps of insertion at SS the 5%
+derate alone opens about 40 ps between launch and capture. An input is launched at its reference
+register and captured by another with the same derate between them. Hold repair is therefore
+allowed buffers up to 40% of the cells, twice the tool's default, and a stage that reaches that
+limit goes on and reports what is left.
 
 
 Routing
@@ -582,7 +606,10 @@ Finish and GDS
 
 The finish stage fills any gap left, writes ``final.odb``, ``final.def`` and ``final.v`` (without
 taps, decap and fill), and only then may anything extract parasitics, since extraction drops the
-router's patches.
+router's patches. Before writing, a net that still carries the name of a port it is no longer on
+is renamed, because the netlist would otherwise join it to that port. The scan stitching leaves
+one such net, the tie-low net named ``scan_out[0]``, which shorted the last flip-flop of chain 0
+to a tie cell in the netlist.
 
 ``flow/gds.py`` streams ``final.def`` with KLayout. It writes a run-time copy of the platform's
 ``asap7.lyt`` and ``asap7.lyp`` next to the GDS, with the LEF files of the cells and the SRAM given

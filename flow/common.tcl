@@ -51,6 +51,18 @@ proc read_constraints {{mode func}} {
   read_sdc constraints/${design}_$mode.sdc
 }
 
+# The flow times the functional constraints with scan_en left free, so that repair pads the hold
+# of the scan paths, which the shift mode checks on the same clock tree. The fanout limit makes
+# repair build trees for scan_en and the resets, each with about 18,000 loads.
+proc flow_constraints {} {
+  read_constraints func
+  unset_case_analysis [get_ports scan_en]
+  # scan_en is held in the functional mode and has a 10 ns shift period in the other, so its
+  # paths at 1.0 GHz would only draw repair to the clock gates' test enables
+  set_false_path -from [get_ports scan_en]
+  set_max_fanout $::env(MAX_FANOUT) [current_design]
+}
+
 proc write_stage {stage} {
   global build
   write_db $build/$stage.odb

@@ -2,11 +2,16 @@ source flow/backend.tcl
 open_corners placed $::env(TIMING_CORNERS)
 set_parasitics
 clock_wires
-read_constraints
+flow_constraints
 dont_use_cells
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# port buffers
+# every switching port gets a buffer of its own, so that hold repair has a net to pad between the
+# pin and its register; ports under case analysis (scan_en, test_mode) are left out by the tool
+buffer_ports -inputs -outputs
 
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
@@ -36,6 +41,7 @@ clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable \
+  -balance_levels \
   -repair_clock_nets \
   -apply_ndr none \
   -dont_use_dummy_load
@@ -45,7 +51,7 @@ unset_dont_use [get_lib_cells */BUF*_ASAP7_75t_SL]
 # the tree is legalized first, so that arrivals are measured where the buffers will stay
 detailed_placement
 set clock_tree_built 1
-read_constraints
+flow_constraints
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 lassign $::env(TIMING_CORNERS) slow fast
@@ -54,12 +60,18 @@ foreach corner [list $slow $fast] {
   puts [format "cts: core_clk register mean at %s %.1f ps" $corner $register_mean($corner)]
 }
 
-# early nets of the core_clk tree: the trunk and the first levels of the tree, with their
-# arrival at FF and the places of their pins; the pin's own net is left alone, because every load
-# on it slows the whole tree
+# early nets of the core_clk tree: the pin's own net and the first levels of the tree, with their
+# arrival at FF and the places of their pins
+# The pin's net runs unbuffered from the west edge to the root buffer near the die centre, so
+# it is the earliest net within reach of the eastern lanes. A branch there adds one buffer input
+# to that net, which delays every register by about the same amount and leaves the lead alone.
 set earliest [expr {$register_mean($slow) - $::env(SRAM_LEAD_MAX) - $::env(SRAM_TAP_MARGIN)}]
 set root [$block findNet core_clk]
 set taps {}
+foreach iterm [$root getITerms] {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  lappend taps [list $root [rising_arrival $pin core_clk $fast] [list [pin_centre $iterm]]]
+}
 set frontier [list $root]
 while {[llength $frontier]} {
   set frontier [lassign $frontier net]
@@ -258,6 +270,14 @@ foreach sram $srams {
   puts [format "cts: %s from %s, %d transport and %d delay buffers, lead %.1f ps at %s and %.1f ps at %s%s" \
     [$sram getName] [[lindex $source($sram) 0] getName] [expr {[llength $branch($sram)] - $delays($sram)}] \
     $delays($sram) $slow_lead $slow $fast_lead $fast [expr {$miss ? ", outside the window" : ""}]]
+  if {$miss} {
+    foreach buffer $branch($sram) {
+      set output [get_pins "[$buffer getName]/Y"]
+      lassign [$buffer getLocation] x y
+      puts [format "cts:   %s at (%.1f, %.1f) um, output at %.1f ps at %s" [$buffer getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [rising_arrival $output core_clk $fast] $fast]
+    }
+  }
 }
 global_connect
 
@@ -267,10 +287,13 @@ estimate_parasitics -placement
 
 # post-tree timing
 # the SDC is read again so that port budgets take their reference pins from the built tree
-read_constraints
+flow_constraints
 report_slack "cts: before repair"
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -verbose
+# the tree before repair, for the clock report
+write_stage cts_tree
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
+  -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
+repair_hold
 detailed_placement
 check_placement
 estimate_parasitics -placement

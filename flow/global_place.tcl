@@ -1,7 +1,7 @@
 source flow/common.tcl
 open_stage scan
 set_parasitics
-read_constraints
+flow_constraints
 dont_use_cells
 
 set options [list -density $::env(PLACE_DENSITY) \

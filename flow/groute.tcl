@@ -3,7 +3,7 @@ open_corners cts $::env(TIMING_CORNERS)
 set_parasitics
 clock_wires
 set clock_tree_built 1
-read_constraints
+flow_constraints
 dont_use_cells
 set reports $build/reports
 file mkdir $reports
@@ -39,8 +39,9 @@ report_slack "groute: before repair"
 if {!$congested} {
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
+    -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
+  repair_hold
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt -allow_congestion
   check_placement
@@ -58,6 +59,7 @@ if {$antennas} {
   check_placement
 }
 
+report_cut "groute" [ret1_scrub_cut]
 report_design_area
 if {$congested} {
   write_db $build/groute_failed.odb

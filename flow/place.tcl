@@ -1,7 +1,7 @@
 source flow/common.tcl
 open_stage gplace
 set_parasitics
-read_constraints
+flow_constraints
 dont_use_cells
 estimate_parasitics -placement
 

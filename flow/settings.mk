@@ -71,6 +71,7 @@ export SCAN_SYNC_FIRST_STAGE = (sync|reset)[^.]*\.stages\[0\]
 
 # place
 export PLACE_DENSITY = 0.55
+export MAX_FANOUT = 24
 export PLACE_MAX_UTILIZATION = 60
 # one timing-driven pass at 30% overflow timed better than the default two, in half the run time
 export GPL_TIMING_OVERFLOW = 30

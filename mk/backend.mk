@@ -26,6 +26,10 @@ export SRAM_DELAY_FAST = 21
 export SRAM_TAP_TRIES = 3
 export SRAM_TAP_ROUNDS = 3
 export HOLD_MARGIN = 20
+# setup repair that has not converged by then is stopped, and the report shows what is left
+export SETUP_REPAIR_ITERATIONS = 300
+# scan and input paths need a hold buffer each, well past the default limit of 20% of the cells
+export HOLD_BUFFER_PERCENT = 40
 
 # global route
 export ROUTING_ADJUSTMENT = 0.25
@@ -44,11 +48,11 @@ export GDS_ALLOW_EMPTY = fakeram7_.*
 BACKEND_SCRIPTS = flow/backend.tcl flow/common.tcl
 VIEWS = $(BUILD_DIR)/views
 
-.PHONY: cts groute route finish views signoff clock-report
+.PHONY: cts groute route finish views signoff clock-report trial-eco
 
 cts: $(BUILD_DIR)/cts.odb
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb flow/cts.tcl $(BACKEND_SCRIPTS) $(KIT_LIBS) $(CORNER_LIBS) \
-		constraints/$(DESIGN)_func.sdc
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(call hashed,flow/cts.tcl $(BACKEND_SCRIPTS) \
+		constraints/$(DESIGN)_func.sdc mk/backend.mk) $(KIT_LIBS) $(CORNER_LIBS)
 	$(call stage,$(OPENROAD) flow/cts.tcl,cts)
 	-STAGE=cts $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_cts.log 2>&1
 
@@ -56,26 +60,27 @@ clock-report: $(BUILD_DIR)/cts.odb
 	STAGE=cts $(OPENROAD) scripts/clock_report.tcl
 
 groute: $(BUILD_DIR)/groute.odb
-$(BUILD_DIR)/groute.odb: $(BUILD_DIR)/cts.odb flow/groute.tcl $(BACKEND_SCRIPTS)
+$(BUILD_DIR)/groute.odb: $(BUILD_DIR)/cts.odb $(call hashed,flow/groute.tcl $(BACKEND_SCRIPTS))
 	$(call stage,$(OPENROAD) flow/groute.tcl,groute)
 
 route: $(BUILD_DIR)/route.odb
-$(BUILD_DIR)/route.odb: $(BUILD_DIR)/groute.odb flow/droute.tcl $(BACKEND_SCRIPTS)
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/groute.odb $(call hashed,flow/droute.tcl $(BACKEND_SCRIPTS))
 	$(call stage,$(OPENROAD) flow/droute.tcl,droute)
 
 finish: $(BUILD_DIR)/final.gds
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/route.odb flow/finish.tcl \
-		$(BACKEND_SCRIPTS)
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/route.odb \
+		$(call hashed,flow/finish.tcl $(BACKEND_SCRIPTS))
 	$(call stage,$(OPENROAD) flow/finish.tcl,finish)
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/gds.py
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(call hashed,flow/gds.py)
 	$(call stage,$(PYTHON) flow/gds.py --def $< --out $@,gds)
 
 # views, each corner in a session of its own
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef \
 		$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
 
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD_DIR)/final.odb flow/views.tcl $(BACKEND_SCRIPTS) $(KIT_LIBS) $(CORNER_LIBS)
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD_DIR)/final.odb $(call hashed,flow/views.tcl $(BACKEND_SCRIPTS)) $(KIT_LIBS) \
+		$(CORNER_LIBS)
 	@mkdir -p $(VIEWS)
 	$(call stage,VIEW_CORNER=$* $(OPENROAD) flow/views.tcl,views_$*)
 
@@ -85,7 +90,7 @@ $(VIEWS)/$(DESIGN).v: $(BUILD_DIR)/final.v
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
+$(VIEWS)/$(DESIGN)_%.sdc: $(call hashed,constraints/$(DESIGN)_%.sdc)
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -104,3 +109,7 @@ signoff: $(BUILD_DIR)/final.gds views
 	[ -z "$$missed" ] || echo "signoff: failed$$missed"; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# trial ECO: the base global route with the ECO pin order and budgets, on a copy of its database
+trial-eco: $(BUILD_DIR)/groute.odb
+	$(call stage,REVISION=eco $(OPENROAD) flow/trial_eco.tcl,trial_eco)
