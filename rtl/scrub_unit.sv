@@ -68,7 +68,7 @@ module scrub_unit
   assign snq_pc = {1'b1, snoop_pc_q[1], 1'b0, snoop_pc_q[0]};
   assign snq_addr = {snoop_addr_q[1], snoop_addr_q[0]};
 
-  // registered snoop compare on PC and line address, per snoop port
+  // snoop compare on PC and line address, per snoop port
   function automatic logic [1:0] snooped(input logic [1:0] pc, input logic [ADDR_BITS-1:0] addr,
                                          input logic [1:0] valid, input logic [1:0] pc_bit,
                                          input logic [ADDR_BITS-1:0] addr0,
@@ -90,9 +90,30 @@ module scrub_unit
   logic [NUM_PC-1:0]     transfer;
   logic [NUM_PC-1:0]     take_capture;
 
+  // The staging compare is made on the snoop pins a cycle early, against the address that the
+  // register holds after the edge, and kept in a flop. It then equals the compare with the
+  // registered snoop, which would otherwise sit at the head of the path through the round robin
+  // to the SRAM write data.
+  logic [1:0] pin_valid;
+  logic [1:0] stage_match [NUM_PC];
+
+  assign pin_valid = {snoop1_valid, snoop0_valid} & {2{accept}};
+
   for (genvar p = 0; p < NUM_PC; p++) begin : g_stage
-    assign stage_hit[p] = stage_valid[p] ? snooped(2'(p), stage_addr[p], snoop_valid_q, snoop_pc_q,
-                                                   snoop_addr_q[0], snoop_addr_q[1]) : 2'b00;
+    logic [ADDR_BITS-1:0] stage_next_addr;
+
+    assign stage_next_addr = take_capture[p] ? cap_addr[p*ADDR_BITS +: ADDR_BITS] : stage_addr[p];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stage_match[p] <= 2'b00;
+      end else begin
+        stage_match[p] <= snooped(2'(p), stage_next_addr, pin_valid, {snoop1_pc, snoop0_pc},
+                                  snoop0_addr, snoop1_addr);
+      end
+    end
+
+    assign stage_hit[p] = stage_valid[p] ? stage_match[p] : 2'b00;
     assign stage_cleared[p] = |stage_hit[p];
     assign stage_ready[p] = stage_valid[p] && !stage_cleared[p];
 
