@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $build/route.odb
+read_db $build/fix.odb
 
 # fill any gap that the route stage left
 filler_placement $::env(FILL_CELLS)

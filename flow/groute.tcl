@@ -1,4 +1,5 @@
 source flow/backend.tcl
+source flow/cut.tcl
 open_corners cts $::env(TIMING_CORNERS)
 set_parasitics
 clock_wires

@@ -1,4 +1,5 @@
 source flow/backend.tcl
+source flow/cut.tcl
 open_corners groute $::env(TIMING_CORNERS)
 set_parasitics
 clock_wires
@@ -16,7 +17,7 @@ set die_width [um [[$block getDieArea] dx]]
 
 # base figures on the same database
 set cut [ret1_scrub_cut]
-report_cut "trial eco: base" $cut
+set base_free [report_cut "trial eco: base" $cut]
 
 # pins in the ECO order
 set ::env(PIN_REVISION) eco
@@ -34,6 +35,18 @@ global_route \
   -congestion_report_file $reports/trial_eco_congestion.rpt \
   -allow_congestion
 report_cut "trial eco: eco pins" $cut
+set misses {}
+# the ECO reroutes about 850 nets across this cut
+if {$base_free < 850} {
+  lappend misses "$base_free free horizontal tracks at the ret1 and scrub cut in the base"
+}
+set file [open $reports/trial_eco_congestion.rpt]
+set overflow [regexp -all -line {^violation type} [read $file]]
+close $file
+puts "trial eco: $overflow congested gcells"
+if {$overflow} {
+  lappend misses "$overflow congested gcells"
+}
 
 # slack at the moved and the budget-changed ports
 estimate_parasitics -global_routing
@@ -54,6 +67,15 @@ foreach corner $::env(TIMING_CORNERS) {
       set path [lindex [find_timing_paths $direction $ports -path_delay $delay -scenes $corner] 0]
       set slack [expr {$path eq "" ? "none" : [format %.1f [sta::time_sta_ui [$path slack]]]}]
       puts "trial eco: $corner $group $delay slack $slack"
+      if {$slack eq "none" || ($delay eq "max" && $slack < 0)} {
+        lappend misses "$group $delay slack $slack at $corner"
+      }
     }
   }
 }
+
+if {[llength $misses]} {
+  puts "trial eco: FAILED, [join $misses {; }]"
+  exit 1
+}
+puts "trial eco: passed"

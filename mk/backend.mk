@@ -1,58 +1,13 @@
-# timing corners
-# repair sees the slow and the fast corner together; views are written one corner a session
-export TIMING_CORNERS = SS FF
-VIEW_CORNERS = SS TT FF
-CORNER_LIBS = $(foreach corner,FF TT,$(foreach vt,$(FLOW_VT),$(foreach group,$(LIB_GROUPS),\
-	$(BUILD_DIR)/lib/asap7sc7p5t_$(subst _SS_,_$(corner)_,$(subst %,$(vt),$(group))).lib)))
-
-# cts
-export CLOCK_WIRE_LAYER = M5
-export MIN_CLOCK_ROUTING_LAYER = M4
-export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
-export CTS_BUFFERS = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-# SRAM branches: lead at least SRAM_LEAD_MIN at FF and at most SRAM_LEAD_MAX at SS, in ps
-# transport buffers at most SRAM_TRANSPORT_SPACING um apart, expected to take SRAM_TRANSPORT_DELAY
-# ps a stage at FF; delay buffers expected to take SRAM_DELAY_SLOW at SS and SRAM_DELAY_FAST at FF
-export SRAM_LEAD_MIN = 78
-export SRAM_LEAD_MAX = 160
-export SRAM_LEAD_MARGIN = 5
-export SRAM_TAP_MARGIN = 100
-export SRAM_TRANSPORT_BUFFER = BUFx16f_ASAP7_75t_L
-export SRAM_TRANSPORT_SPACING = 90
-export SRAM_TRANSPORT_DELAY = 22
-export SRAM_DELAY_BUFFER = BUFx12f_ASAP7_75t_R
-export SRAM_DELAY_SLOW = 37
-export SRAM_DELAY_FAST = 21
-export SRAM_TAP_TRIES = 3
-export SRAM_TAP_ROUNDS = 3
-export HOLD_MARGIN = 20
-# setup repair that has not converged by then is stopped, and the report shows what is left
-export SETUP_REPAIR_ITERATIONS = 300
-# scan and input paths need a hold buffer each, well past the default limit of 20% of the cells
-export HOLD_BUFFER_PERCENT = 40
-
-# global route
-export ROUTING_ADJUSTMENT = 0.25
-export CONGESTION_ITERATIONS = 100
-
-# detailed route
-export ROUTE_THREADS = 8
-# the placer matches decap and fill to the threshold of the cells beside them, so every flavour is given
-VT_TAGS = $(patsubst %VT,%,$(FLOW_VT))
-export DECAP_CELLS = $(foreach tag,$(VT_TAGS),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(tag)))
-
-# finish
-export FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
-export GDS_ALLOW_EMPTY = fakeram7_.*
+include flow/backend_settings.mk
 
 BACKEND_SCRIPTS = flow/backend.tcl flow/common.tcl
 VIEWS = $(BUILD_DIR)/views
 
-.PHONY: cts groute route finish views signoff clock-report trial-eco
+.PHONY: cts groute route fix finish views signoff clock-report trial-eco
 
 cts: $(BUILD_DIR)/cts.odb
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(call hashed,flow/cts.tcl $(BACKEND_SCRIPTS) \
-		constraints/$(DESIGN)_func.sdc mk/backend.mk) $(KIT_LIBS) $(CORNER_LIBS)
+		constraints/$(DESIGN)_func.sdc flow/backend_settings.mk) $(KIT_LIBS) $(CORNER_LIBS)
 	$(call stage,$(OPENROAD) flow/cts.tcl,cts)
 	-STAGE=cts $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_cts.log 2>&1
 
@@ -60,7 +15,7 @@ clock-report: $(BUILD_DIR)/cts.odb
 	STAGE=cts $(OPENROAD) scripts/clock_report.tcl
 
 groute: $(BUILD_DIR)/groute.odb
-$(BUILD_DIR)/groute.odb: $(BUILD_DIR)/cts.odb $(call hashed,flow/groute.tcl $(BACKEND_SCRIPTS))
+$(BUILD_DIR)/groute.odb: $(BUILD_DIR)/cts.odb $(call hashed,flow/groute.tcl flow/cut.tcl $(BACKEND_SCRIPTS))
 	$(call stage,$(OPENROAD) flow/groute.tcl,groute)
 
 route: $(BUILD_DIR)/route.odb
@@ -68,7 +23,15 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/groute.odb $(call hashed,flow/droute.tcl $(
 	$(call stage,$(OPENROAD) flow/droute.tcl,droute)
 
 finish: $(BUILD_DIR)/final.gds
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/route.odb \
+# timing repair on the extracted routes, with new and resized cells routed again
+fix: $(BUILD_DIR)/fix.odb
+$(BUILD_DIR)/route.spef: $(BUILD_DIR)/route.odb $(call hashed,flow/extract.tcl flow/common.tcl)
+	$(call stage,$(OPENROAD) flow/extract.tcl,extract)
+
+$(BUILD_DIR)/fix.odb: $(BUILD_DIR)/route.spef $(call hashed,flow/fix.tcl $(BACKEND_SCRIPTS))
+	$(call stage,$(OPENROAD) flow/fix.tcl,fix)
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/fix.odb \
 		$(call hashed,flow/finish.tcl $(BACKEND_SCRIPTS))
 	$(call stage,$(OPENROAD) flow/finish.tcl,finish)
 
@@ -97,11 +60,13 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(call hashed,constraints/$(DESIGN)_%.sdc)
 # sign-off, then the project's own checks; every check runs, and the last line counts them
 signoff: $(BUILD_DIR)/final.gds views
 	@passed=0; failed=0; missed=""; \
-	for check in "signoff run signoff/$(DESIGN).toml" \
-	    "env STAGE=cts $(OPENROAD) scripts/clock_report.tcl" \
+	for check in "signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)" \
+	    "env STAGE=final $(OPENROAD) scripts/clock_report.tcl" \
 	    "$(PYTHON) scripts/scan_shift.py" \
 	    "$(PYTHON) scripts/xcheck.py" \
-	    "$(PYTHON) scripts/slvt_share.py $(BUILD_DIR)/final.odb"; do \
+	    "$(PYTHON) scripts/slvt_share.py $(BUILD_DIR)/final.odb" \
+	    "$(OPENROAD) -python scripts/check_floorplan.py --stage placed" \
+	    "$(OPENROAD) -python scripts/check_floorplan.py --stage final"; do \
 	  echo "signoff: $$check"; \
 	  if $$check; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); missed="$$missed; $$check"; fi; \
@@ -111,5 +76,5 @@ signoff: $(BUILD_DIR)/final.gds views
 	[ $$failed -eq 0 ]
 
 # trial ECO: the base global route with the ECO pin order and budgets, on a copy of its database
-trial-eco: $(BUILD_DIR)/groute.odb
+trial-eco: $(BUILD_DIR)/groute.odb $(call hashed,flow/trial_eco.tcl flow/cut.tcl flow/pins.tcl flow/pins/eco.txt)
 	$(call stage,REVISION=eco $(OPENROAD) flow/trial_eco.tcl,trial_eco)

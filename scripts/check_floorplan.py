@@ -117,7 +117,7 @@ def check_keepouts(block, um, macros, stage):
         box = row.getBBox()
         check(not any(overlaps(box, m, halo - 1) for m in boxes), f"row {row.getName()} enters a macro halo")
     # global placement is not legal yet, so cells are held to the halos once legalized
-    if stage == "placed":
+    if stage in ("placed", "final"):
         intruders = [plain(i.getName()) for i in block.getInsts()
                      if not i.getMaster().isBlock() and any(overlaps(i.getBBox(), m, halo - 1) for m in boxes)]
         check(not intruders, f"{len(intruders)} cells inside macro halos, first {intruders[:3]}")
@@ -268,7 +268,6 @@ def check_chains(block, build):
     scan_flops = {n for n, i in insts.items() if i.getMaster().getName().startswith("SDFH")}
     seen = []
     first_stage = re.compile(setting("SCAN_SYNC_FIRST_STAGE"))
-    scan_enable = block.findNet("scan_en")
     for chain in chains:
         index, flops = chain["index"], chain["flops"]
         expected_clock = "core_clk" if index < core_count else "ring_clk"
@@ -286,7 +285,7 @@ def check_chains(block, build):
             if not check(inst is not None, f"chain {index}: {name} is not in the design"):
                 break
             check(clock_root(inst.findITerm("CLK")) == expected_clock, f"chain {index}: {name} is not on {expected_clock}")
-            check(inst.findITerm("SE").getNet() == scan_enable, f"{name}: SE is not on scan_en")
+            check(chain_source(inst.findITerm("SE").getNet()) == "scan_en", f"{name}: SE is not driven from scan_en")
             if not check(chain_source(inst.findITerm("SI").getNet()) == source,
                          f"chain {index}: {name} does not follow {source}"):
                 break
@@ -322,7 +321,7 @@ def check_layers(block, tech):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--stage", default="placed", choices=("gplace", "placed"))
+    parser.add_argument("--stage", default="placed", choices=("gplace", "placed", "final"))
     args = parser.parse_args()
     build = Path(setting("BUILD_DIR"))
     path = build / f"{args.stage}.odb"
@@ -337,7 +336,9 @@ def main():
     def um(value):
         return value / dbu
 
-    check_utilization(block, um, args.stage)
+    # the utilization target is a starting figure, and the final layout is full of fill
+    if args.stage != "final":
+        check_utilization(block, um, args.stage)
     macros = check_macros(block, um)
     if len(macros) == 13 and not failures:
         check_keepouts(block, um, macros, args.stage)

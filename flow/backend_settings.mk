@@ -1,0 +1,53 @@
+# timing corners
+# repair sees the slow and the fast corner together; views are written one corner a session
+export TIMING_CORNERS = SS FF
+VIEW_CORNERS = SS TT FF
+CORNER_LIBS = $(foreach corner,FF TT,$(foreach vt,$(FLOW_VT),$(foreach group,$(LIB_GROUPS),\
+	$(BUILD_DIR)/lib/asap7sc7p5t_$(subst _SS_,_$(corner)_,$(subst %,$(vt),$(group))).lib)))
+
+# cts
+export CLOCK_WIRE_LAYER = M5
+export MIN_CLOCK_ROUTING_LAYER = M4
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# SRAM branches: lead at least SRAM_LEAD_MIN at FF and at most SRAM_LEAD_MAX at SS, in ps
+# transport buffers at most SRAM_TRANSPORT_SPACING um apart, expected to take SRAM_TRANSPORT_DELAY
+# ps a stage at FF; delay buffers expected to take SRAM_DELAY_SLOW at SS and SRAM_DELAY_FAST at FF
+export SRAM_LEAD_MIN = 78
+export SRAM_LEAD_MAX = 160
+export SRAM_LEAD_MARGIN = 5
+export SRAM_TAP_MARGIN = 100
+export SRAM_TRANSPORT_BUFFER = BUFx16f_ASAP7_75t_L
+export SRAM_TRANSPORT_SPACING = 90
+export SRAM_TRANSPORT_DELAY = 22
+export SRAM_DELAY_BUFFER = BUFx12f_ASAP7_75t_R
+export SRAM_DELAY_SLOW = 37
+export SRAM_DELAY_FAST = 21
+export SRAM_TAP_TRIES = 3
+export SRAM_TAP_ROUNDS = 3
+# Every scan path between neighbouring flip-flops sits within about 20 ps of its hold check at FF,
+# so a margin of 20 ps asked for a buffer on 24,807 endpoints. Misses after extraction are left to
+# the ECO stage on the routed database.
+export HOLD_MARGIN = 5
+# setup repair that has not converged by then is stopped, and the report shows what is left
+export SETUP_REPAIR_ITERATIONS = 300
+# scan and input paths need a hold buffer each, well past the default limit of 20% of the cells
+export HOLD_BUFFER_PERCENT = 40
+
+# global route
+export ROUTING_ADJUSTMENT = 0.25
+export CONGESTION_ITERATIONS = 100
+
+# detailed route
+export ROUTE_THREADS = 8
+# the placer matches decap and fill to the threshold of the cells beside them, so every flavour is given
+VT_TAGS = $(patsubst %VT,%,$(FLOW_VT))
+export DECAP_CELLS = $(foreach tag,$(VT_TAGS),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(tag)))
+
+# fix on the extracted routes
+export FIX_HOLD_MARGIN = 2
+
+# finish
+export FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+export GDS_ALLOW_EMPTY = fakeram7_.*
+
