@@ -481,6 +481,10 @@ stage before it from ``$(BUILD_DIR)`` and writes its own, so a stage can be reru
      - ``flow/droute.tcl``
      - ``route.odb``
      - decap and fill, detailed route
+   * - ``fix``
+     - ``flow/extract.tcl``, ``flow/fix.tcl``
+     - ``route.spef``, ``fix.odb``
+     - hold and setup repair on the extracted routes, new and resized cells routed again
    * - ``finish``
      - ``flow/finish.tcl``, ``flow/gds.py``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
@@ -493,8 +497,12 @@ stage before it from ``$(BUILD_DIR)`` and writes its own, so a stage can be reru
      -
      -
      - ``signoff run`` and the project's own checks
+   * - ``trial-eco``
+     - ``flow/trial_eco.tcl``, ``flow/cut.tcl``
+     - ``reports/trial_eco_congestion.rpt``
+     - the global-routed base with the ECO pin order and budgets, in memory only
 
-The settings of these stages are in ``mk/backend.mk``. ``BUILD_DIR`` is taken from the
+The settings of these stages are in ``flow/backend_settings.mk``. ``BUILD_DIR`` is taken from the
 environment, as for the earlier stages.
 
 
@@ -552,8 +560,9 @@ A branch is a transport chain of ``BUFx16f`` LVT buffers at most 90 um apart, th
 SRAM pin, followed by ``BUFx12f`` RVT delay buffers beside the pin. Wire delay barely changes
 between corners, while the RVT buffers slow down from FF to SS more than the LVT register tree,
 so delay buffers add lead at SS while taking little of it at FF. Each branch is fed from an early
-net of the core tree: the trunk or the first levels of the tree, never the pin's own net, whose
-every extra load slows the whole tree.
+net of the core tree: the clock pin's own net, at the pin or at its loads, or the first levels of
+the tree. A branch on the pin's net adds a buffer input to it and delays every register by about
+the same amount.
 
 The script tries, for each SRAM, the three early nets from which the transport is expected to
 arrive first at FF, measures them and keeps the earliest. It then adds delay buffers until the
@@ -563,25 +572,31 @@ clock report (``scripts/clock_report.tcl``) measures the result again.
 
 The window cannot be met for the SRAMs of the two eastern lanes. The clock enters on the west
 edge, and the clock pins of the north-eastern SRAMs lie about 430 um from it. Repeated clock wire
-costs about 0.4 ps/um at FF, so their branches arrive after 190 ps at FF while the register mean
-is 271 ps. Their SRAM inputs rely on hold repair instead.
+costs about 0.36 ps/um at FF (32 ps for each 88 um stage in the run of *First pass to GDS*), and
+the tree's own root net reaches the die centre after about 120 ps at FF, so their branches arrive
+after 200 ps at FF while the register mean is about 290 ps. Their SRAM inputs rely on hold repair
+instead. Taps on the pin's net were tried in that run and made the eastern branches later, since
+the added loads slowed the root net that the other branches start from.
 
 Repair after the tree
 ---------------------
 
 Before the tree is built, every switching port gets a buffer of its own (``buffer_ports``), so
-that hold repair has a net to pad between a pin and its register. ``scan_en`` and ``test_mode``
-are held by case analysis and are left out by the tool.
+that hold repair has a net to pad between a pin and its register. ``test_mode`` is held by case
+analysis and is left out by the tool.
 
 The functional constraints are read again with ``clock_tree_built`` set, so that the clocks are
-propagated and every port budget takes its reference pin from the built tree. Setup is repaired
-first, then hold with a margin of 20 ps while keeping setup, and the cells are legalized. Hold
-needs a buffer on most scan paths and on every input path. Scan paths join neighbouring
-flip-flops that hang on different branches of the tree, and with 440 ps of insertion at SS the 5%
-derate alone opens about 40 ps between launch and capture. An input is launched at its reference
-register and captured by another with the same derate between them. Hold repair is therefore
-allowed buffers up to 40% of the cells, twice the tool's default, and a stage that reaches that
-limit goes on and reports what is left.
+propagated and every port budget takes its reference pin from the built tree. The tree as built is
+written to ``cts_tree.odb`` for the clock report. Setup is repaired first, for at most 300
+iterations, then hold with a margin of 5 ps while keeping setup, and the cells are legalized.
+
+Hold needs a buffer on most scan paths and on every input path. Scan paths join neighbouring
+flip-flops that hang on different branches of the tree: the stitching orders flip-flops by place,
+not by clock gate, and a gated branch can arrive 50 ps after an ungated one at FF. An input is
+launched at its reference register and captured by another, with the derate between them. Hold
+repair is therefore allowed buffers up to 40% of the cells, twice the tool's default, and a
+stage that reaches that limit goes on and reports what is left. With a margin of 20 ps the first
+tree asked for a buffer on 24,807 endpoints, and with 5 ps on 15,386.
 
 
 Routing
@@ -599,6 +614,30 @@ Decap and fill go into every free site before detailed routing, because the M1 s
 decap cells would break spacing to wires that are already routed. The placer matches each filler
 to the threshold of its neighbours, so fillers of all three flavours are given. Detailed routing
 runs on 8 threads and must end with no violation and no open net.
+
+
+Repair on the extracted routes
+------------------------------
+
+``flow/extract.tcl`` extracts the routed database in a session of its own and writes
+``route.spef``, because extraction drops the router's patches from the database it runs in.
+``flow/fix.tcl`` reads that SPEF for both corners, repairs hold with a margin of 2 ps and then
+setup, and legalizes with every cell that was there before locked, so that only new and resized
+cells move. The wires of every net on a new or resized cell are removed, the global route is
+updated incrementally, decap and fill go in again, and the detailed router routes what changed.
+The stage writes ``fix.odb``, which the finish stage reads.
+
+
+Trial ECO
+=========
+
+``make trial-eco`` answers finding R7 of *Peebles-ECC Design Review* before the tree is frozen. It
+reads ``groute.odb``, counts the horizontal tracks across the cut midway between the ``ret1`` and
+scrub spans and the global-route guides that cross it, moves every pin to the ECO order of
+``flow/pins/eco.txt`` with the same placement code as the floorplan, reads the constraints with
+the ECO budgets, routes globally again and times the port groups at SS and FF on global-route
+parasitics. Nothing is written back. The stage fails on any overflow, on negative setup slack at a
+port group, or when fewer than 850 horizontal tracks are free at the cut in the base.
 
 
 Finish and GDS

@@ -406,7 +406,10 @@ A snoop presented on the pins in cycle P is registered at the end of P. The comp
      - cancelled
 
 The output register is compared one cycle early, on the pins, so that ``scrub_valid`` stays a
-register output. The other points are compared with the registered snoop. Together they cover each
+register output. The staging registers are also compared on the pins, against the address each
+will hold after the edge, and the result is kept in a flip-flop. That flip-flop equals the compare
+with the registered snoop in every cycle, and it keeps the compare off the path through the round
+robin to the scrub SRAM's write data. The other points are compared with the registered snoop. Together they cover each
 place where a scrub of the line can be at the edge that ends P + 1. The outcomes at the ports are
 listed in *Peebles-ECC Interface*, section "Collisions and ordering".
 

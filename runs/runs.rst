@@ -48,3 +48,33 @@ figures are blank where the run stopped before that stage.
      -
      - not recorded
      - *Global route trial after a first clock tree*
+   * - placement after the scrub staging change
+     - cbdacd6 (flow 690f8a5)
+     - detailed placement
+     - +38.2
+     - 0
+     -
+     -
+     -
+     - 65,520 cells, 51.1%
+     - *First clock trees and a global route*
+   * - clock tree, SRAM branches on the pin's net
+     - 690f8a5
+     - clock tree, repaired
+     - +2.0
+     - 0
+     - -43.0
+     -
+     -
+     - 54% with SRAMs
+     - *First clock trees and a global route*
+   * - global route of that tree
+     - 690f8a5
+     - global route, repair stopped
+     - -134.4
+     - -12,711.9
+     - -75.1
+     - 0
+     -
+     -
+     - *First clock trees and a global route*
