@@ -60,25 +60,14 @@ foreach corner [list $slow $fast] {
   puts [format "cts: core_clk register mean at %s %.1f ps" $corner $register_mean($corner)]
 }
 
-# early nets of the core_clk tree: the pin's own net, at the pin and at its loads, and the first
-# levels of the tree, with their arrival at FF and the places of their pins
-# A repeated chain from the west pin reaches the eastern lanes sooner than the tree's own trunk,
-# whose first buffers sit near the die centre. A branch on the pin's net adds one buffer input to
-# it, which delays every register by about the same amount and leaves the lead alone.
+# early nets of the core_clk tree: the first levels of the tree, with their arrival at FF and the
+# places of their pins
+# The pin's own net is left alone. Branches there were tried, and their loads slowed the root net
+# that every register and the other branches start from, by 40 ps at SS, after the register mean
+# had been measured.
 set earliest [expr {$register_mean($slow) - $::env(SRAM_LEAD_MAX) - $::env(SRAM_TAP_MARGIN)}]
 set root [$block findNet core_clk]
 set taps {}
-set pin_arrival 1e9
-foreach iterm [$root getITerms] {
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  set arrival [rising_arrival $pin core_clk $fast]
-  lappend taps [list $root $arrival [list [pin_centre $iterm]]]
-  set pin_arrival [expr {min($pin_arrival, $arrival)}]
-}
-# the pin itself is given the arrival of the net's nearest load, which is a little late
-set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-lappend taps [list $root $pin_arrival \
-  [list [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]]
 set frontier [list $root]
 while {[llength $frontier]} {
   set frontier [lassign $frontier net]
@@ -163,9 +152,12 @@ proc remove_branch {buffers} {
   }
 }
 
-# leads at both corners; reading a pin's arrival property searches up to that pin
+# leads at both corners against the register mean, which the branches' loads move
 proc measure_leads {} {
   global srams register_mean
+  foreach corner $::env(TIMING_CORNERS) {
+    set register_mean($corner) [mean_clock_arrival core_clk $corner]
+  }
   set found {}
   foreach sram $srams {
     set pin [get_pins "[$sram getName]/clk"]

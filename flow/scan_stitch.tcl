@@ -36,18 +36,35 @@ foreach inst [$block getInsts] {
     error "scan flop [$inst getName] is clocked from '$root', which has no chain"
   }
   lassign [$inst getLocation] x y
-  lappend domain($root) [list $inst $x $y]
+  lappend domain($root) [list $inst $x $y [[[$inst findITerm CLK] getNet] getName]]
 }
 
-# chains by location
-# each chain takes one horizontal band of flops, runs east along its lower half and back west
-# along its upper half, so that it starts and ends near its pins on the west edge
+# chains by location and clock gate
+# Each chain takes one horizontal band of flops. Within the band, the flops behind one clock gate
+# follow each other, swept in x and turning at each gate, and the gates come in the order of their
+# flops' mean x. A scan path inside one gated branch then sees little skew, while a path between
+# branches can see 50 ps at FF, which every such path paid for in hold buffers.
 proc order_band {flops} {
-  set flops [lsort -integer -index 2 $flops]
-  set half [expr {[llength $flops] / 2}]
-  set east [lsort -integer -index 1 [lrange $flops 0 [expr {$half - 1}]]]
-  set west [lsort -integer -decreasing -index 1 [lrange $flops $half end]]
-  return [lmap flop [concat $east $west] {lindex $flop 0}]
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set ranked {}
+  dict for {net members} $groups {
+    set sum 0.0
+    foreach flop $members {
+      set sum [expr {$sum + [lindex $flop 1]}]
+    }
+    lappend ranked [list $net [expr {$sum / [llength $members]}]]
+  }
+  set order {}
+  set direction -increasing
+  foreach group [lsort -real -index 1 $ranked] {
+    set members [lsort -integer $direction -index 1 [dict get $groups [lindex $group 0]]]
+    lappend order {*}[lmap flop $members {lindex $flop 0}]
+    set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
+  }
+  return $order
 }
 
 proc split_chains {flops count} {
