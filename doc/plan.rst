@@ -801,5 +801,8 @@ This section names the runs and models and records no results.
 Status
 ======
 
-The RTL is not frozen yet. The figures in this document are planned or derived, not measured, and
-the die size is provisional until the first synthesis.
+The RTL is frozen at commit cbdacd6. Its last change before freeze kept the scrub staging compare
+off the path to the scrub SRAM's write data (section "Snoop timeline"), after setup repair behind
+the first clock tree stalled there. A later RTL change needs a reason from a report, a review or a
+failing test, written in its commit message. The figures in this document are planned or derived,
+not measured. Measured figures are in the README and in the run records.
