@@ -7,8 +7,7 @@ requirements and the plan. They worked concrete cases through it and reported on
 show with a failing case. The plan was then fixed, and *Peebles-ECC Specification* and
 *Peebles-ECC Interface* state the result.
 
-In the last column, "pending" means that the test or run has not been made. The two flow runs named
-for R7 and R8 have not been made yet.
+In the last column, "pending" means that the test or run has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +120,8 @@ for R7 and R8 have not been made yet.
        SS). The figures are estimates on the typical-only view.
      - Post-CTS report of FF hold at each SRAM input with the derated view, and of the SRAM clock
        advance at SS and FF
-     - pending
+     - partly met at 847417f: 11 SRAMs lead by 79 to 110 ps at FF, lane 3's banks 0 and 1 by 67
+       and 60 ps, and their inputs' hold rests on repair (*First clock trees and a global route*)
    * - R9
      - ``scrub_valid`` was driven through a comparator to the pin. Snoop register, 23-bit compare
        and AND with the valid, then the pin, about 364 ps at SS. That fits the 520 ps that a 450 ps
@@ -175,7 +175,7 @@ change followed. Each check was seen to fail on a copy of the design with the fa
      - ``test=snoop_sweep``: the isolated case S1 and offset +8 of the sweep on every PC produce
        this alignment, and the scrub port monitor fails on a scrub still valid in the cycle after
        a matching snoop. With the read stage left out of the compare, the run fails.
-     - passed on the RTL (signoff bench, this commit)
+     - passed on the RTL (signoff bench at 811bc78 and cbdacd6)
    * - S2
      - After a core reset alone the controller and the reorder banks disagree on slots. PC0 has
        slots 40 to 60 in flight. The core restarts release at slot 0, but a controller that keeps
@@ -187,7 +187,7 @@ change followed. Each check was seen to fail on a copy of the design with the fa
      - ``test=core_reset``, last phase: every PC at slots 40 to 60 with both ports stalled, a core
        reset, slot 0 on every PC in the first cycle that ``core_reset_done`` is high, returned
        within the latency limit
-     - passed on the RTL (signoff bench, this commit)
+     - passed on the RTL (signoff bench at 811bc78 and cbdacd6)
    * - S3
      - A ring reply cannot be told from a request. The block's ring nodes are daisy-chained, and
        a read answered by the first node with its hop count left at 0 is answered again by every
@@ -197,7 +197,7 @@ change followed. Each check was seen to fail on a copy of the design with the fa
        a node passes a frame with done set unchanged.
      - Ring unit testbench, two chained nodes: reads and writes with hop counts 0, 1 and 2, each
        node's answer and enables checked. With done ignored, the phase fails in every clock pair.
-     - passed (``make unit-ring``)
+     - passed (``make unit-ring`` at 811bc78 and cbdacd6)
    * - S4
      - The result of a device-uncorrectable burst with a correctable syndrome was open. With the
        syndrome deciding, the line is tagged host-corrected and scrubbed, and wrong data is written
@@ -209,4 +209,4 @@ change followed. Each check was seen to fail on a copy of the design with the fa
      - ``test=errors``, first phase: severity 3 with one data symbol, one check symbol, no error
        and an uncorrectable pair on every PC, checked for tag, data, scrubs and counters. With the
        located symbol winning over severity 3, the run fails.
-     - passed on the RTL (signoff bench, this commit)
+     - passed on the RTL (signoff bench at 811bc78 and cbdacd6)
