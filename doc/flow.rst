@@ -637,7 +637,9 @@ scrub spans and the global-route guides that cross it, moves every pin to the EC
 ``flow/pins/eco.txt`` with the same placement code as the floorplan, reads the constraints with
 the ECO budgets, routes globally again and times the port groups at SS and FF on global-route
 parasitics. Nothing is written back. The stage fails on any overflow, on negative setup slack at a
-port group, or when fewer than 850 horizontal tracks are free at the cut in the base.
+port group, or when fewer than 850 horizontal tracks are free at the cut in the base. With
+``TRIAL_STAGE=cts`` it starts from the tree's database and routes the base globally first, in the
+same session, without the repair of the global route stage.
 
 
 Finish and GDS

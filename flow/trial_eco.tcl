@@ -1,10 +1,16 @@
 source flow/backend.tcl
 source flow/cut.tcl
-open_corners groute $::env(TIMING_CORNERS)
+open_corners $::env(TRIAL_STAGE) $::env(TIMING_CORNERS)
 set_parasitics
 clock_wires
 set reports $build/reports
 file mkdir $reports
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+# a database from before global route is routed here first, in memory
+if {![grt::have_routes]} {
+  global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion
+}
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -29,7 +35,6 @@ set clock_tree_built 1
 flow_constraints
 
 # global route with the moved pins
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 global_route \
   -congestion_iterations $::env(CONGESTION_ITERATIONS) \
   -congestion_report_file $reports/trial_eco_congestion.rpt \

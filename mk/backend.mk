@@ -76,5 +76,7 @@ signoff: $(BUILD_DIR)/final.gds views
 	[ $$failed -eq 0 ]
 
 # trial ECO: the base global route with the ECO pin order and budgets, on a copy of its database
-trial-eco: $(BUILD_DIR)/groute.odb $(call hashed,flow/trial_eco.tcl flow/cut.tcl flow/pins.tcl flow/pins/eco.txt)
-	$(call stage,REVISION=eco $(OPENROAD) flow/trial_eco.tcl,trial_eco)
+# TRIAL_STAGE=cts routes the tree's database first, where no global route has been kept
+TRIAL_STAGE ?= groute
+trial-eco: $(BUILD_DIR)/$(TRIAL_STAGE).odb $(call hashed,flow/trial_eco.tcl flow/cut.tcl flow/pins.tcl flow/pins/eco.txt)
+	$(call stage,TRIAL_STAGE=$(TRIAL_STAGE) REVISION=eco $(OPENROAD) flow/trial_eco.tcl,trial_eco)

@@ -78,3 +78,23 @@ figures are blank where the run stopped before that stage.
      -
      -
      - *First clock trees and a global route*
+   * - clock tree, chains by clock gate
+     - 847417f
+     - clock tree, repaired
+     - -12.4
+     - -12.4
+     - +4.4
+     -
+     -
+     - 33,718 with SRAMs, 54%
+     - *Clock tree with chains by clock gate*
+   * - global route of that tree
+     - 847417f
+     - global route, hold repair stopped
+     - +0.4
+     -
+     - -38.6
+     - 0
+     -
+     -
+     - *Clock tree with chains by clock gate*
