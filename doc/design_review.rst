@@ -109,7 +109,9 @@ In the last column, "pending" means that the test or run has not been made.
      - Trial ECO global route of a copy of the base with the ECO pin positions, timed at SS with the
        ECO budgets before the tree is frozen. Overflow must be zero and slack positive on ``ret0``,
        ``ret1`` and the scrub port.
-     - pending
+     - failed on the unrepaired tree of 847417f: no overflow and 5,678 tracks free at the cut, but
+       -117 ps on ``ret1``, -150 ps on ``ret1_ready`` and -83 ps on ``ret0`` at SS (*Trial ECO on
+       the tree of 847417f*)
    * - R8
      - The SRAM clock advance covered the SRAM hold only at SS. The typical-only SRAM view holds
        55 ps derated plus 10 ps uncertainty at all corners, while a 60 ps advance at SS shrinks to

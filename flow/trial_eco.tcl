@@ -35,6 +35,7 @@ set clock_tree_built 1
 flow_constraints
 
 # global route with the moved pins
+file delete -force $reports/trial_eco_congestion.rpt
 global_route \
   -congestion_iterations $::env(CONGESTION_ITERATIONS) \
   -congestion_report_file $reports/trial_eco_congestion.rpt \
@@ -45,9 +46,13 @@ set misses {}
 if {$base_free < 850} {
   lappend misses "$base_free free horizontal tracks at the ret1 and scrub cut in the base"
 }
-set file [open $reports/trial_eco_congestion.rpt]
-set overflow [regexp -all -line {^violation type} [read $file]]
-close $file
+# the router writes the report only where congestion is left
+set overflow 0
+if {[file exists $reports/trial_eco_congestion.rpt]} {
+  set file [open $reports/trial_eco_congestion.rpt]
+  set overflow [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
 puts "trial eco: $overflow congested gcells"
 if {$overflow} {
   lappend misses "$overflow congested gcells"

@@ -98,3 +98,13 @@ figures are blank where the run stopped before that stage.
      -
      -
      - *Clock tree with chains by clock gate*
+   * - trial ECO from the tree, ECO pins and budgets
+     - 847417f (trial stage f8af30a and after)
+     - global route with ECO pins, no repair
+     - -150.4 (``ret1_ready``)
+     -
+     -
+     - 0
+     -
+     -
+     - *Trial ECO on the tree of 847417f*
