@@ -99,7 +99,7 @@ figures are blank where the run stopped before that stage.
      -
      - *Clock tree with chains by clock gate*
    * - trial ECO from the tree, ECO pins and budgets
-     - 847417f (trial stage f8af30a and after)
+     - tree of 847417f, trial stage of 64fe543
      - global route with ECO pins, no repair
      - -150.4 (``ret1_ready``)
      -
