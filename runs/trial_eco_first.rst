@@ -5,7 +5,8 @@ Trial ECO on the tree of 847417f
 Finding R7 of *Peebles-ECC Design Review* asks, before the tree is frozen, for a global route of
 the base with the ECO pin positions, timed with the ECO budgets. ``groute.odb`` was not written in
 *Clock tree with chains by clock gate*, so the trial started from the tree's database
-(``make trial-eco TRIAL_STAGE=cts`` with the trial stage of 64fe543, 8 threads): the base was routed globally in the same session,
+(``make trial-eco TRIAL_STAGE=cts`` with the trial stage of 64fe543, 8 threads): the base was
+routed globally in the same session,
 the horizontal tracks across the cut between the ``ret1`` and scrub spans were counted, every pin
 was moved to the ECO order, and the block was routed again and timed at SS and FF with the ECO
 budgets (read returns 500 ps, return ports 520 ps). Neither route had the global route stage's
