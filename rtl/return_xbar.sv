@@ -97,15 +97,19 @@ module return_xbar
   end
 
   // output and skid registers
+  // The gates open on any line that may move, and ret_ready only selects between the moving
+  // line and the held one. A gate's enable is checked against the gate's own clock, which
+  // arrives about 200 ps ahead of its registers, and the ready pin cannot give up that much of
+  // its budget.
   logic [PORTS-1:0] out_free;
-  logic [PORTS-1:0] out_load;
-  logic [PORTS-1:0] skid_load;
+  logic [PORTS-1:0] out_open;
+  logic [PORTS-1:0] skid_open;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       out_free[p] = ~out_valid[p] | ret_ready[p];
-      out_load[p] = out_free[p] & (skid_valid[p] | allocated[p]);
-      skid_load[p] = ~out_free[p] & allocated[p];
+      out_open[p] = skid_valid[p] | allocated[p];
+      skid_open[p] = out_valid[p] & allocated[p];
     end
   end
 
@@ -166,7 +170,7 @@ module return_xbar
 
     clock_gate u_out_gate (
       .clk(clk),
-      .enable(out_load[p]),
+      .enable(out_open[p]),
       .reset(rst),
       .scan_en(scan_en),
       .gclk(out_clock)
@@ -174,13 +178,17 @@ module return_xbar
 
     clock_gate u_skid_gate (
       .clk(clk),
-      .enable(skid_load[p]),
+      .enable(skid_open[p]),
       .reset(rst),
       .scan_en(scan_en),
       .gclk(skid_clock)
     );
 
-    always_ff @(posedge out_clock) out_q <= skid_valid[p] ? skid_q : new_line[p];
+    always_ff @(posedge out_clock) begin
+      if (out_free[p]) begin
+        out_q <= skid_valid[p] ? skid_q : new_line[p];
+      end
+    end
 
     always_ff @(posedge skid_clock) skid_q <= new_line[p];
 
