@@ -25,6 +25,9 @@ export SRAM_DELAY_SLOW = 37
 export SRAM_DELAY_FAST = 21
 export SRAM_TAP_TRIES = 3
 export SRAM_TAP_ROUNDS = 3
+# read data of the reorder banks: a delay chain beside each pin, OFFSET um from the macro edge
+export SRAM_READ_DELAY_CELLS = HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R
+export SRAM_READ_DELAY_OFFSET = 1.5
 # Every scan path between neighbouring flip-flops sits within about 20 ps of its hold check at FF,
 # so a margin of 20 ps asked for a buffer on 24,807 endpoints. Misses after extraction are left to
 # the ECO stage on the routed database.

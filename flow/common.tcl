@@ -54,8 +54,13 @@ proc read_constraints {{mode func}} {
 # The flow times the functional constraints with scan_en left free, so that repair pads the hold
 # of the scan paths, which the shift mode checks on the same clock tree. The fanout limit makes
 # repair build trees for scan_en and the resets, each with about 18,000 loads.
+#
+# The ports are timed with the ECO revision's budgets, because the ECO may only add buffers to
+# meet them once the tree is frozen (design review R7).
 proc flow_constraints {} {
+  set ::revision eco
   read_constraints func
+  unset ::revision
   unset_case_analysis [get_ports scan_en]
   # scan_en is held in the functional mode and has a 10 ns shift period in the other, so its
   # paths at 1.0 GHz would only draw repair to the clock gates' test enables

@@ -278,9 +278,10 @@ foreach sram $srams {
     }
   }
 }
+source flow/read_delay.tcl
 global_connect
 
-# legalize the tree and the SRAM buffers
+# legalize the tree, the SRAM buffers and the read delay cells
 detailed_placement
 estimate_parasitics -placement
 

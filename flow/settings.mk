@@ -71,6 +71,11 @@ export SCAN_SYNC_FIRST_STAGE = (sync|reset)[^.]*\.stages\[0\]
 
 # place
 export PLACE_DENSITY = 0.55
+# output registers of the return and scrub ports in bands above their pins, SPACE um up from the
+# core edge
+export PORT_REGISTER_GROUPS = ret0_* ret1_* scrub_*
+export PORT_REGISTER_SKIP = scrub_valid
+export PORT_REGISTER_SPACE = 1.0
 export MAX_FANOUT = 24
 export PLACE_MAX_UTILIZATION = 60
 # one timing-driven pass at 30% overflow timed better than the default two, in half the run time

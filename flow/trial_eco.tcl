@@ -29,8 +29,7 @@ set base_free [report_cut "trial eco: base" $cut]
 set ::env(PIN_REVISION) eco
 source flow/pins.tcl
 
-# ECO budgets
-set revision eco
+# the flow's constraints carry the ECO budgets already; they are read again for the moved pins
 set clock_tree_built 1
 flow_constraints
 
@@ -59,7 +58,6 @@ if {$overflow} {
 }
 
 # slack at the moved and the budget-changed ports
-estimate_parasitics -global_routing
 set groups [dict create \
   rd {-from {rd0_* rd1_* rd2_* rd3_*}} \
   ret0 {-to {ret0_valid ret0_data* ret0_tag* ret0_pc* ret0_slot*}} \
@@ -69,20 +67,68 @@ set groups [dict create \
   scrub {-to {scrub_valid scrub_pc* scrub_addr* scrub_half scrub_data* scrub_check*}} \
   scrub_ready {-from scrub_ready} \
   snoop {-from {snoop0_* snoop1_*}}]
-foreach corner $::env(TIMING_CORNERS) {
-  dict for {group selection} $groups {
-    lassign $selection direction patterns
-    set ports [get_ports $patterns]
-    foreach delay {max min} {
-      set path [lindex [find_timing_paths $direction $ports -path_delay $delay -scenes $corner] 0]
-      set slack [expr {$path eq "" ? "none" : [format %.1f [sta::time_sta_ui [$path slack]]]}]
-      puts "trial eco: $corner $group $delay slack $slack"
-      if {$slack eq "none" || ($delay eq "max" && $slack < 0)} {
-        lappend misses "$group $delay slack $slack at $corner"
+proc port_slacks {title} {
+  global groups
+  set found {}
+  foreach corner $::env(TIMING_CORNERS) {
+    dict for {group selection} $groups {
+      lassign $selection direction patterns
+      set ports [get_ports $patterns]
+      foreach delay {max min} {
+        set path [lindex [find_timing_paths $direction $ports -path_delay $delay -scenes $corner] 0]
+        set slack [expr {$path eq "" ? "none" : [format %.1f [sta::time_sta_ui [$path slack]]]}]
+        puts "trial eco: $title $corner $group $delay slack $slack"
+        if {$slack eq "none" || $slack < 0} {
+          lappend found "$group $delay slack $slack at $corner"
+        }
       }
     }
   }
+  return $found
 }
+estimate_parasitics -global_routing
+port_slacks "before repair"
+
+# repair as the ECO may: buffers and sizes on signal nets, no flop and no clock cell
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+repair_design
+repair_timing -setup -setup_margin 0 -skip_gate_cloning -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+repair_timing -hold -hold_margin 0 -setup_margin 0 -max_buffer_percent 5
+
+# only new and resized cells are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion
+estimate_parasitics -global_routing
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed
+  }
+}
+puts "trial eco: repair added $added cells and resized or moved $changed"
+if {$added + $changed > 2000} {
+  lappend misses "repair touched [expr {$added + $changed}] cells, over 2,000"
+}
+set misses [concat $misses [port_slacks "after repair"]]
 
 if {[llength $misses]} {
   puts "trial eco: FAILED, [join $misses {; }]"

@@ -5,9 +5,21 @@ set corner $::env(VIEW_CORNER)
 open_corners final [list $corner]
 set_parasitics
 set clock_tree_built 1
-read_constraints
+
+# constraints without the port drive, because write_timing_model would count the driving cell on
+# core_clk into every arc, and the model's hold figures would read better than the block's
 set views $build/views
 file mkdir $views
+set source [open constraints/${design}_func.sdc]
+set undriven [open $views/${design}_func_undriven.sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match set_driving_cell* $line]} {
+    puts $undriven $line
+  }
+}
+close $source
+close $undriven
+read_sdc $views/${design}_func_undriven.sdc
 
 # parasitics
 # the kit has a single set of extraction rules, so every corner's SPEF holds the same RC

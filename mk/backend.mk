@@ -6,7 +6,7 @@ VIEWS = $(BUILD_DIR)/views
 .PHONY: cts groute route fix finish views signoff clock-report trial-eco
 
 cts: $(BUILD_DIR)/cts.odb
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(call hashed,flow/cts.tcl $(BACKEND_SCRIPTS) \
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(call hashed,flow/cts.tcl flow/read_delay.tcl $(BACKEND_SCRIPTS) \
 		constraints/$(DESIGN)_func.sdc flow/backend_settings.mk) $(KIT_LIBS) $(CORNER_LIBS)
 	$(call stage,$(OPENROAD) flow/cts.tcl,cts)
 	-STAGE=cts $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_cts.log 2>&1
