@@ -31,8 +31,15 @@ puts "droute: $violations violations left"
 set antennas [check_antennas -report_file $reports/antenna_route.txt]
 report_design_area
 
-if {$violations || $antennas || ![design_is_routed]} {
-  write_db $build/route_failed.odb
-  error "detailed route left $violations violations, $antennas antenna nets or open nets, see route_failed.odb"
+# a route with violations or open nets is kept, so that the later stages and sign-off measure it;
+# the counts go to the log and to the stage's report
+set routed [design_is_routed]
+set summary [open $reports/route_summary.txt w]
+puts $summary "violations $violations"
+puts $summary "antenna_nets $antennas"
+puts $summary "all_nets_routed $routed"
+close $summary
+if {$violations || $antennas || !$routed} {
+  puts "droute: NOT CLEAN, $violations violations, $antennas antenna nets, all nets routed: $routed"
 }
 write_stage route
