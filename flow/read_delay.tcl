@@ -34,19 +34,19 @@ foreach sram $srams {
     }
 
     $iterm disconnect
-    set source [odb::dbNet_create $block ${prefix}_${index}]
-    $iterm connect $source
+    set feed [odb::dbNet_create $block ${prefix}_${index}]
+    $iterm connect $feed
     set count [llength $read_delay_masters]
     for {set k 0} {$k < $count} {incr k} {
       set cell [odb::dbInst_create $block [lindex $read_delay_masters $k] ${prefix}_delay_${index}_$k]
       $cell setLocation $x $y
       $cell setPlacementStatus PLACED
-      [$cell findITerm A] connect $source
+      [$cell findITerm A] connect $feed
       if {$k == $count - 1} {
         [$cell findITerm Y] connect $loads
       } else {
-        set source [odb::dbNet_create $block ${prefix}_${index}_$k]
-        [$cell findITerm Y] connect $source
+        set feed [odb::dbNet_create $block ${prefix}_${index}_$k]
+        [$cell findITerm Y] connect $feed
       }
       lappend read_delay_cells $cell
     }
