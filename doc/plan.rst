@@ -299,9 +299,10 @@ Each return port has an output register, which drives the pins, and a skid regis
 port may be given a line only in a cycle in which its skid register is empty. That condition is
 registered, so ``retN_ready`` does not reach the allocation logic. ``retN_ready`` reaches only the
 valid bits and the select between a new and a held line at the output register's data input. The
-clock gates of the output and skid registers open on any line that may move, whatever the ready
-pin, because a gate's enable is checked against the gate's own clock, about 200 ps ahead of its
-registers, and the ready pin could not give up that much of its 520 ps ECO budget.
+clock gates of the output and skid registers open on any line that may move, ahead of
+arbitration and whatever the ready pin, because a gate's enable is checked against the gate's own
+clock, about 200 ps ahead of its registers. The grant and ``retN_ready`` then select the line at
+the registers' data inputs.
 
 Port 0 allocates first and port 1 second, each round-robin over the PCs from its own pointer, and
 port 1 excludes port 0's choice. A PC is eligible for a port when its ``head_valid`` is set and none
@@ -807,7 +808,7 @@ The RTL is frozen at commit cbdacd6. Its last change before freeze kept the scru
 off the path to the scrub SRAM's write data (section "Snoop timeline"), after setup repair behind
 the first clock tree stalled there. A later RTL change needs a reason from a report, a review or a
 failing test, written in its commit message. One such change followed: the return ports' ready
-pins left the clock-gate enables of the output and skid registers (section "Return crossbar"),
-because the trial ECO timed the path from ``ret1_ready`` to its gate at -150 ps with the ECO
-budgets. The figures in this document are planned or derived,
+pins and then the arbiter's grants left the clock-gate enables of the output and skid registers
+(section "Return crossbar"), because the trial ECO timed the path from ``ret1_ready`` to its gate
+at -150 ps with the ECO budgets, and the next clock tree the path from the arbiter at -179 ps. The figures in this document are planned or derived,
 not measured. Measured figures are in the README and in the run records.

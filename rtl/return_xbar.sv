@@ -97,10 +97,10 @@ module return_xbar
   end
 
   // output and skid registers
-  // The gates open on any line that may move, and ret_ready only selects between the moving
-  // line and the held one. A gate's enable is checked against the gate's own clock, which
-  // arrives about 200 ps ahead of its registers, and the ready pin cannot give up that much of
-  // its budget.
+  // The gates open on any line that may move, before arbitration, and ret_ready and the grant
+  // only select between the moving line and the held one. A gate's enable is checked against
+  // the gate's own clock, which arrives about 200 ps ahead of its registers, and neither the
+  // ready pin nor the arbiter can give up that much.
   logic [PORTS-1:0] out_free;
   logic [PORTS-1:0] out_open;
   logic [PORTS-1:0] skid_open;
@@ -108,8 +108,8 @@ module return_xbar
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       out_free[p] = ~out_valid[p] | ret_ready[p];
-      out_open[p] = skid_valid[p] | allocated[p];
-      skid_open[p] = out_valid[p] & allocated[p];
+      out_open[p] = skid_valid[p] | (|eligible[p]);
+      skid_open[p] = out_valid[p] & (|eligible[p]);
     end
   end
 
