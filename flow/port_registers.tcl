@@ -1,9 +1,8 @@
 # Return and scrub port registers
 # The output registers of ret0, ret1 and the scrub port are placed in bands just above their
-# pins, in bit order. Those of ret1 and the scrub port sit midway between their base and ECO
-# pin positions, because the ECO moves those pins by 60 and 80 um with the tree frozen and
-# can only add buffers (design review R7). scrub_valid is left to the placer, since its flop
-# also takes the snoop compare from the controller group.
+# pins, in bit order. PORT_REGISTER_ECO_SHARE sets where a register sits between its base pin (0)
+# and its ECO pin (1). scrub_valid is left to the placer, since its flop also takes the snoop
+# compare from the controller group.
 proc pin_offsets {file} {
   set offsets [dict create]
   set channel [open $file]
@@ -65,7 +64,9 @@ foreach group $::env(PORT_REGISTER_GROUPS) {
     if {$register eq ""} {
       error "no register found behind output $pin"
     }
-    set target [expr {$die_centre + ([dict get $base_offsets $pin] + [dict get $eco_offsets $pin]) / 2.0}]
+    set base [dict get $base_offsets $pin]
+    set eco [dict get $eco_offsets $pin]
+    set target [expr {$die_centre + $base + $::env(PORT_REGISTER_ECO_SHARE) * ($eco - $base)}]
     lappend members [list $register $target]
   }
   if {![llength $members]} {
@@ -75,12 +76,14 @@ foreach group $::env(PORT_REGISTER_GROUPS) {
   set low [lindex $members 0 1]
   set high [lindex $members end 1]
 
-  # rows enough that the columns span the pins
+  # rows enough that the columns span the pins at the band's fill, which leaves room for the
+  # port buffers and for the routes to the pins
   set width 0.0
   foreach member $members {
     set width [expr {$width + double([[[lindex $member 0] getMaster] getWidth]) / $dbu}]
   }
-  set rows [expr {int(ceil($width / max($high - $low, $row_height)))}]
+  set fill $::env(PORT_REGISTER_FILL)
+  set rows [expr {int(ceil($width / $fill / max($high - $low, $row_height)))}]
   set first_row 0
   foreach earlier $placed_groups {
     lassign $earlier earlier_low earlier_high earlier_top
@@ -101,6 +104,7 @@ foreach group $::env(PORT_REGISTER_GROUPS) {
     }
     set x [expr {max($next_x, $sum / [llength $column] - $column_width / 2)}]
     set x [expr {round($x / $site_width) * $site_width}]
+    set pitch [expr {ceil($column_width / $fill / $site_width) * $site_width}]
     set row $first_row
     foreach member $column {
       set register [lindex $member 0]
@@ -109,7 +113,7 @@ foreach group $::env(PORT_REGISTER_GROUPS) {
       $register setPlacementStatus PLACED
       incr row
     }
-    set next_x [expr {$x + $column_width}]
+    set next_x [expr {$x + $pitch}]
   }
   lappend placed_groups [list $low $high [expr {$first_row + $rows}]]
   puts [format "port registers: %s, %d registers in %d rows from %.1f to %.1f um" $group \

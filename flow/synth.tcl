@@ -53,6 +53,13 @@ set liberty_args {}
 foreach lib $map_libs {
   lappend liberty_args -liberty $lib
 }
+
+# input cones
+# ABC takes every input to arrive at 0 ps, but the snoop and ready pins arrive 450 to 520 ps into
+# the cycle, so the logic between the inputs and their first flip-flops is mapped on its own, for
+# the delay that those budgets leave
+select -set input_cones i:* %coe*
+abc {*}$liberty_args {*}$dont_use_args -constr $constraints -D $::env(SYNTH_INPUT_CONE_DELAY) @input_cones
 abc {*}$liberty_args {*}$dont_use_args -constr $constraints -D $::env(CORE_PERIOD)
 
 # cleanup
