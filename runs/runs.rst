@@ -108,3 +108,13 @@ figures are blank where the run stopped before that stage.
      -
      -
      - *Trial ECO on the tree of 847417f*
+   * - read data delay, midway port registers, ECO budgets in the flow
+     - 26f496a
+     - global route, stopped with overflow
+     - -40.0
+     - -2,402
+     - +4.9
+     - 11,244 (copy, three rounds)
+     -
+     - 34,223 with SRAMs, 54%
+     - *Read data delay and midway port registers*
