@@ -76,7 +76,7 @@ $(BUILD_DIR)/gplace.odb: $(BUILD_DIR)/scan.odb $(call hashed,flow/global_place.t
 
 place: $(BUILD_DIR)/placed.odb
 $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/gplace.odb $(REPORTS)/power_grid.done $(call hashed,flow/place.tcl \
-		flow/port_registers.tcl flow/pins/base.txt flow/pins/eco.txt flow/congestion.tcl flow/common.tcl \
+		flow/congestion.tcl flow/common.tcl \
 		flow/settings.mk constraints/$(DESIGN)_func.sdc)
 	$(call stage,$(OPENROAD) flow/place.tcl,place)
 	$(call stage,$(OPENROAD_GUI) flow/congestion.tcl,congestion)

@@ -105,11 +105,10 @@ In the last column, "pending" means that the test or run has not been made.
      - medium
      - The ``ret1`` and scrub port registers are placed between their base and ECO pin positions,
        about 850 horizontal tracks are kept free above those spans, and the base is closed against
-       the ECO budgets at the ECO pin positions. After the first trial the flow places the output
-       registers of ``ret0``, ``ret1`` and the scrub port by script in bands above their base
-       pins (midway placement overflowed global route in the base), times every port with the ECO
-       budgets, and the ready pins and the arbiter no longer reach the clock-gate enables of the
-       return ports' output and skid registers.
+       the ECO budgets at the ECO pin positions. After the first trial the flow times every port
+       with the ECO budgets, and the ready pins and the arbiter no longer reach the clock-gate
+       enables of the return ports' output and skid registers. Scripted bands of port registers,
+       midway or over the base pins, overflowed global route in the base and were dropped.
      - Trial ECO global route of a copy of the base with the ECO pin positions, timed at SS with the
        ECO budgets before the tree is frozen. Overflow must be zero and slack positive on ``ret0``,
        ``ret1`` and the scrub port.

@@ -717,12 +717,13 @@ that follow from this are:
 
 * The swap moves 825 port nets (525 of ``ret1`` and 300 of the scrub port). The cell limit allows
   about 2.4 added or moved cells per moved net.
-* The output registers of ``ret0``, ``ret1`` and the scrub port are placed by script in bands just
-  above their base pins, in bit order, at half the density of a row. The plan had put the ``ret1``
-  and scrub registers midway between their base and ECO pins, 30 um from either ``ret1`` position
-  and 41 um from either scrub position. Placed so, their 822 output nets ran 30 to 40 um along the
-  south edge across each other in the base, and global route overflowed over the centre column
-  (11,244 overflows after three rounds, tree of 26f496a). The ECO therefore routes and buffers the
+* The plan had put the ``ret1`` and scrub port registers midway between their base and ECO pins,
+  30 um from either ``ret1`` position and 41 um from either scrub position. Two placements with
+  the output registers of ``ret0``, ``ret1`` and the scrub port in scripted bands at the south
+  edge, first midway and then over the base pins at half a row's density, both left global route
+  overflowing over the centre column, because the bands doubled the routing demand along the
+  south edge (*Read data delay and midway port registers*). The port registers are therefore
+  placed by the timing-driven placer, against the ECO budgets, and the ECO routes and buffers the
   moved nets itself.
 * The base is closed against the ECO budgets at the ECO pin positions as well, because the frozen
   tree and the cell limit leave the ECO nothing but wire and buffers. About 850 horizontal tracks are

@@ -3,10 +3,6 @@ open_stage gplace
 set_parasitics
 flow_constraints
 dont_use_cells
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-source flow/port_registers.tcl
 estimate_parasitics -placement
 
 # electrical repair, then setup at SS
@@ -30,6 +26,8 @@ report_checks -path_delay max -path_group core_clk -group_path_count 100 -format
 report_checks -path_delay max -path_group core_clk -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $timing
 report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1 >> $timing
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set cells 0
 set slvt 0
 set area 0.0

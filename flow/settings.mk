@@ -73,16 +73,6 @@ export SCAN_SYNC_FIRST_STAGE = (sync|reset)[^.]*\.stages\[0\]
 
 # place
 export PLACE_DENSITY = 0.55
-# output registers of the return and scrub ports in bands above their pins, SPACE um up from the
-# core edge, taking FILL of the band's rows
-export PORT_REGISTER_GROUPS = ret0_* ret1_* scrub_*
-export PORT_REGISTER_SKIP = scrub_valid
-export PORT_REGISTER_SPACE = 1.0
-export PORT_REGISTER_FILL = 0.5
-# Placed midway between the base and ECO pins (0.5), the ret1 and scrub registers sent 822 nets
-# 30 to 40 um sideways along the south edge, across each other, and global route overflowed over
-# the centre column. They stay over their base pins, and the ECO buffers the moved routes.
-export PORT_REGISTER_ECO_SHARE = 0.0
 export MAX_FANOUT = 24
 export PLACE_MAX_UTILIZATION = 60
 # one timing-driven pass at 30% overflow timed better than the default two, in half the run time
