@@ -89,7 +89,20 @@ scrub SRAM and the centre of the south band. The midway registers put the 524 ``
 sideways along the south edge across each other. The flow's own global route was stopped after 35
 minutes of extra rounds.
 
-be5c311 keeps the bands, at half the density of a row, over the base pins. The ECO then routes
-and buffers the 822 moved nets itself, as the trial ECO on the next tree will measure.
+be5c311 kept the bands, at half the density of a row, over the base pins, and added the gate and
+input-cone changes. From a clean checkout its tree ended at -16.6 ps setup (TNS -80.1 ps) and
++4.8 ps hold after repair, with 8,611 hold buffers, but global route was still in extra rounds
+after 13 of them and was stopped. 847417f, without bands, had converged after 11. The placement
+RUDY maps of the two runs differ only along the south edge, in 20 x 15 um bins (points of the
+mean RUDY)::
+
+   y (um)   x = 120   140   160   180   200   220   240   260
+     15        +17    +5   +11   +25    +7   +19   +24   +29
+      0        +18   +17   +20   +38   +21   +11   +21   +24
+
+The bands add their registers' input and output nets to the south edge, which already carries
+the crossbar and the pins' routes, so both band placements were dropped in 5227fde. The port
+registers are placed by the timing-driven placer against the ECO budgets, and the ECO routes and
+buffers the 822 moved nets itself.
 
 Not run: detailed route, GDS and sign-off.

@@ -118,3 +118,13 @@ figures are blank where the run stopped before that stage.
      -
      - 34,223 with SRAMs, 54%
      - *Read data delay and midway port registers*
+   * - port registers over the base pins at half density, gate and input-cone changes
+     - be5c311
+     - global route, stopped in extra rounds
+     - -16.6
+     - -80.1
+     - +4.8
+     - not converged after 13 rounds
+     -
+     - 34,387 with SRAMs, 54%
+     - *Read data delay and midway port registers*
