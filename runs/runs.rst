@@ -128,3 +128,13 @@ figures are blank where the run stopped before that stage.
      -
      - 34,387 with SRAMs, 54%
      - *Read data delay and midway port registers*
+   * - first full pass, clean checkout (running)
+     - 5227fde
+     - global route, hold repair at TNS -283 ps
+     - +0.2
+     -
+     - -24.2
+     - 0
+     -
+     - 34,373 with SRAMs after the tree, 54%
+     - *First full pass from a clean checkout*

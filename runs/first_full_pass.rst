@@ -1,0 +1,53 @@
+=====================================
+First full pass from a clean checkout
+=====================================
+
+``make signoff`` was started from a clean clone of 5227fde with an empty build folder (8 threads):
+synthesis, scan, floorplan, placement, the clock tree, global route, detailed route, the fix stage
+on extracted routes, GDS, the hand-off views and then ``signoff run`` in both modes with the
+project's own checks. The flow times the ports with the ECO budgets (500 ps read returns, 520 ps
+return ports), so its slack figures are against those, while sign-off uses the base budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - synthesis
+     - 65,159 cells, 29,902 um2
+   * - placement
+     - 70,429 cells, 51.4% utilization, setup +5.4 ps with ideal clocks, RUDY peak 155%
+   * - clock tree, before repair
+     - setup -108.4 ps, hold -76.0 ps
+   * - clock tree, after repair
+     - setup -0.8 ps (TNS -0.8 ps), hold +4.9 ps, 8,559 hold buffers, 34,373 um2 with the SRAMs (54%)
+   * - clock report
+     - port registers within 20.8 ps of the mean at SS and 15.6 ps at FF; SRAM lead over the
+       register mean 106.4 ps at SS and 58.5 ps at FF (finding R8 asks for 75 ps)
+   * - global route
+     - no overflow after 8 extra rounds, 10.8 min, M4 at 42.9% of its tracks
+   * - global-route timing before repair
+     - setup -140.9 ps (scrub SRAM write data), hold -36.9 ps (decoder pipeline at FF)
+   * - global-route repair
+     - setup +0.2 ps after 495 resized cells and 24 buffers; hold repair of 2,117 endpoints from
+       -44.9 ps, at TNS -283 ps after 1,870 rounds and about 70 minutes, with one scan path
+       (``u_scrub.entry_addr[184]_reg/SI``) held at -24.2 ps for the last 1,400 rounds
+
+The global route's report::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1118466        435011           38.89%             0 /  0 /  0
+   M3             1565178        651320           41.61%             0 /  0 /  0
+   M4             1195063        512977           42.92%             0 /  0 /  0
+   M5             1385948        423541           30.56%             0 /  0 /  0
+   M6             1123174        370562           32.99%             0 /  0 /  0
+   M7             1154235         96795            8.39%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 00:10:46
+
+The read data delay did its work: no SRAM read path is among the hold misses on global routes,
+which were 7,617 on the tree of 847417f. The misses that are left lie on the decoder pipeline's
+first stage, whose gated branch arrives later on global routes than the placement estimate of the
+clock wires gave, and on scan paths. Hold repair clears them at about 20 buffers a minute.
+
+Not yet run when this record was written: detailed route and everything after it. The run goes
+on in the same build folder, and the record will be completed from its reports.
