@@ -42,7 +42,11 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-detailed_placement
+# the legalizer's reach is widened as in the global route stage
+if {[catch {detailed_placement -max_displacement {60 60}} message]} {
+  puts "fix: legalization within 60 um failed ($message), again within 150 um"
+  detailed_placement -max_displacement {150 150}
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

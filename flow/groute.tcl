@@ -43,7 +43,13 @@ if {!$congested} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
     -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
   repair_hold
-  detailed_placement
+  # Two repair buffers found no site within the legalizer's default reach of 500 sites and 100
+  # rows after 75 minutes of hold repair, and the stage was lost. The reach is widened, and once
+  # more if that is not enough.
+  if {[catch {detailed_placement -max_displacement {60 60}} message]} {
+    puts "groute: legalization within 60 um failed ($message), again within 150 um"
+    detailed_placement -max_displacement {150 150}
+  }
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt -allow_congestion
   check_placement
   set congested [overflow $reports/congestion_repair.rpt]
