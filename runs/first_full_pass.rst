@@ -29,9 +29,12 @@ return ports), so its slack figures are against those, while sign-off uses the b
    * - global-route timing before repair
      - setup -140.9 ps (scrub SRAM write data), hold -36.9 ps (decoder pipeline at FF)
    * - global-route repair
-     - setup +0.2 ps after 495 resized cells and 24 buffers; hold repair of 2,117 endpoints from
-       -44.9 ps, at TNS -283 ps after 1,870 rounds and about 70 minutes, with one scan path
-       (``u_scrub.entry_addr[184]_reg/SI``) held at -24.2 ps for the last 1,400 rounds
+     - setup +0.2 ps after 495 resized cells and 24 buffers; hold +5.0 ps after 2,386 hold buffers
+       in 2,280 rounds and about 80 minutes, one scan path (``u_scrub.entry_addr[184]_reg/SI``)
+       held at -24.2 ps for most of them
+   * - legalization after repair
+     - failed: two repair buffers (``wire28157``, ``wire28165``) found no site within the
+       default reach of 500 sites and 100 rows (DPL-0036), and ``groute.odb`` was not written
 
 The global route's report::
 
@@ -49,5 +52,10 @@ which were 7,617 on the tree of 847417f. The misses that are left lie on the dec
 first stage, whose gated branch arrives later on global routes than the placement estimate of the
 clock wires gave, and on scan paths. Hold repair clears them at about 20 buffers a minute.
 
-Not yet run when this record was written: detailed route and everything after it. The run goes
-on in the same build folder, and the record will be completed from its reports.
+The stage was lost after 100 minutes. 47d6e91 widens the legalizer's reach in the global route
+and fix stages to 60 um, and to 150 um if that fails. The same clone, updated to 47d6e91, went on
+from the tree's database, which the hashed stages kept, since no input of the earlier stages had
+changed.
+
+Not yet run when this record was written: the repeated global route stage, detailed route and
+everything after it. The record will be completed from the reports of the same build folder.

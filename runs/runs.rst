@@ -129,11 +129,11 @@ figures are blank where the run stopped before that stage.
      - 34,387 with SRAMs, 54%
      - *Read data delay and midway port registers*
    * - first full pass, clean checkout (running)
-     - 5227fde
-     - global route, hold repair at TNS -283 ps
+     - 5227fde, from global route 47d6e91
+     - global route, repaired, then legalization failed (DPL-0036); rerunning
      - +0.2
      -
-     - -24.2
+     - +5.0
      - 0
      -
      - 34,373 with SRAMs after the tree, 54%
