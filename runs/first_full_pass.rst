@@ -47,6 +47,20 @@ The global route's report::
    M7             1154235         96795            8.39%             0 /  0 /  0
    [INFO GRT-0303] Global routing runtime = 00:10:46
 
+A copy of the tree's database was routed globally on its own (4 threads) to compare the clock
+arrivals at FF with the tree stage's estimate of the clock wires (``set_wire_rc -clock -layer
+M5``)::
+
+   pin                                         estimate   global route   (ps)
+   register mean, core_clk                        283.4          333.1
+   g_lane[1].in_data[133]_reg/CLK                 280.3          331.0
+   g_lane[1].u_decoder.s1_data[133]_reg/CLK       289.6          338.4
+   u_scrub.entry_addr[184]_reg/CLK                304.0          353.6
+
+Every leaf arrives about 50 ps later on global routes, so the tree's hold repair works against
+arrivals that move by up to 5 ps between neighbouring branches once the wires are routed. A
+clock-wire estimate that matches the routed tree is the next change to the tree stage.
+
 The read data delay did its work: no SRAM read path is among the hold misses on global routes,
 which were 7,617 on the tree of 847417f. The misses that are left lie on the decoder pipeline's
 first stage, whose gated branch arrives later on global routes than the placement estimate of the
