@@ -57,14 +57,16 @@ M5``)::
    g_lane[1].u_decoder.s1_data[133]_reg/CLK       289.6          338.4
    u_scrub.entry_addr[184]_reg/CLK                304.0          353.6
 
-Every leaf arrives about 50 ps later on global routes, so the tree's hold repair works against
-arrivals that move by up to 5 ps between neighbouring branches once the wires are routed. A
-clock-wire estimate that matches the routed tree is the next change to the tree stage.
+Every leaf arrives about 50 ps later on global routes, but neighbouring branches move together,
+within 4 ps of each other. On this copy the hold slack at ``g_lane[1].u_decoder.s1_data[133]_reg/D``
+was +1.9 ps at FF, where the global route stage read -36.9 ps before its repair. The copy was
+routed without the stage's ``pin_access``, and why the two differ is not known yet. A clock-wire
+estimate that matches the routed tree is still wanted, since every port budget counts from the
+mean arrival.
 
 The read data delay did its work: no SRAM read path is among the hold misses on global routes,
 which were 7,617 on the tree of 847417f. The misses that are left lie on the decoder pipeline's
-first stage, whose gated branch arrives later on global routes than the placement estimate of the
-clock wires gave, and on scan paths. Hold repair clears them at about 20 buffers a minute.
+first stage and on scan paths. Hold repair clears them at about 20 buffers a minute.
 
 The stage was lost after 100 minutes. 47d6e91 widens the legalizer's reach in the global route
 and fix stages to 60 um, and to 150 um if that fails. The same clone, updated to 47d6e91, went on
