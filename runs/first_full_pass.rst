@@ -71,7 +71,27 @@ first stage and on scan paths. Hold repair clears them at about 20 buffers a min
 The stage was lost after 100 minutes. 47d6e91 widens the legalizer's reach in the global route
 and fix stages to 60 um, and to 150 um if that fails. The same clone, updated to 47d6e91, went on
 from the tree's database, which the hashed stages kept, since no input of the earlier stages had
-changed.
+changed. The repeated stage gave the same figures up to its legalization, which then passed at
+60 um, and wrote ``groute.odb``:
 
-Not yet run when this record was written: the repeated global route stage, detailed route and
-everything after it. The record will be completed from the reports of the same build folder.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after repair and incremental reroute
+     - Value
+   * - setup WNS and TNS at SS (ECO budgets)
+     - -55.5 ps, -152.3 ps, on ``rd0`` input registers (``g_lane[0].in_data[146]_reg/D``)
+   * - hold WNS
+     - +3.6 ps
+   * - cell area with the SRAMs
+     - 34,766 um2, 55%
+   * - horizontal tracks at the cut between the ``ret1`` and scrub spans (x = 228.4 um)
+     - 9,869, of which 3,553 used and 6,316 free
+
+The read inputs carry their hold buffers, since their minimum input delay is 0 ps, and lose
+setup margin against the ECO revision's 500 ps budget. Against the base's 400 ps the same path
+has +44.5 ps.
+
+Not yet run when this record was written: detailed route and everything after it, and the trial
+ECO from this ``groute.odb``. The record will be completed from the reports of the same build
+folder.

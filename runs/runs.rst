@@ -130,11 +130,11 @@ figures are blank where the run stopped before that stage.
      - *Read data delay and midway port registers*
    * - first full pass, clean checkout (running)
      - 5227fde, from global route 47d6e91
-     - global route, repaired, then legalization failed (DPL-0036); rerunning
-     - +0.2
-     -
-     - +5.0
+     - global route (the first attempt lost to DPL-0036); detailed route running
+     - -55.5 (ECO budget)
+     - -152.3
+     - +3.6
      - 0
      -
-     - 34,373 with SRAMs after the tree, 54%
+     - 34,766 with SRAMs, 55%
      - *First full pass from a clean checkout*
