@@ -17,11 +17,10 @@ global_connect
 check_placement
 
 # detailed route
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \
   -output_drc $reports/route_drc.rpt \
   -output_maze $reports/route_maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -drc_report_iter_step 10 \
   -verbose 1
 set violations [drt::detailed_route_num_drvs]

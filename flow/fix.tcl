@@ -74,10 +74,9 @@ global_connect
 check_placement
 
 set_thread_count $::env(ROUTE_THREADS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \
   -output_drc $reports/fix_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "fix: $violations routing violations left"
