@@ -108,7 +108,11 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# as in the global route stage, a repair buffer may find no free site within the default reach
+if {[catch {detailed_placement -max_displacement {60 60}} message]} {
+  puts "trial eco: legalization within 60 um failed ($message), again within 150 um"
+  detailed_placement -max_displacement {150 150}
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
