@@ -80,6 +80,10 @@ proc port_slacks {title} {
         puts "trial eco: $title $corner $group $delay slack $slack"
         if {$slack eq "none" || $slack < 0} {
           lappend found "$group $delay slack $slack at $corner"
+          if {$slack ne "none"} {
+            report_checks $direction $ports -path_delay $delay -scenes $corner -digits 1 \
+              -fields {fanout cap slew}
+          }
         }
       }
     }
