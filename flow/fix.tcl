@@ -25,7 +25,13 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN) -setup_margin 0 -verbose
-repair_timing -setup -setup_margin 0 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
+# On the routes of the clean-checkout pass, setup repair stopped after 78 rounds on a net whose
+# incremental global route reached only one of its pins (RSZ-0074). The moves made until then are
+# kept, and the report shows what is left.
+if {[catch {repair_timing -setup -setup_margin 0 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose} \
+      message]} {
+  puts "fix: setup repair stopped: $message"
+}
 # new nets have no parasitics until they are extracted, so this is a lower bound on their delay
 report_slack "fix: after repair"
 
