@@ -57,12 +57,41 @@ M5``)::
    g_lane[1].u_decoder.s1_data[133]_reg/CLK       289.6          338.4
    u_scrub.entry_addr[184]_reg/CLK                304.0          353.6
 
-Every leaf arrives about 50 ps later on global routes, but neighbouring branches move together,
-within 4 ps of each other. On this copy the hold slack at ``g_lane[1].u_decoder.s1_data[133]_reg/D``
-was +1.9 ps at FF, where the global route stage read -36.9 ps before its repair. The copy was
-routed without the stage's ``pin_access``, and why the two differ is not known yet. A clock-wire
-estimate that matches the routed tree is still wanted, since every port budget counts from the
-mean arrival.
+Every leaf arrives about 50 ps later on global routes. The paths into the decoder's first stage
+show where the time goes. A copy of the pass's placement was given a new tree
+(``clock_tree_synthesis -distance_between_buffers 60``, otherwise the flow of 47d6e91) and routed
+globally on its own. At FF, for ``g_lane[1].in_data[133]_reg`` to ``g_lane[1].u_decoder.s1_data[133]_reg``::
+
+   stage                                   tree estimate   global route   (ps)
+   launch, clkbuf_1_0_0_core_clk_regs/Y             24.3           69.1
+   capture, clkbuf_0_core_clk/Y                     74.7          105.6
+   capture, clkbuf_1_0_0_core_clk/Y                 31.1           44.6
+   every other stage of either path          within 5 ps of each other
+
+The change sits on the first levels of the tree. The stock tree puts its roots near the middle of
+the die, so the nets of its first three levels are 50 to 100 um long, without repeaters, and the
+register branch and the gated branch start from the port buffer's net at different places
+(x = 126 um and x = 204 um in the pass's tree). Global route lays them mostly on M4, 1.2 to 1.9
+times their half-perimeter (in the pass's ``groute.odb``, ``clknet_0_core_clk_regs`` has a 70 um
+half-perimeter and 121 um of guides, 88 um of them on M4), and each of those stages gains 13 to 45 ps over the M5 estimate. The two branches gain
+different amounts, so a register pair that straddles them loses hold that the tree stage had
+repaired. With 5% OCV on about 250 ps of unshared clock path, the pessimism alone is about 25 ps,
+and the 30 to 45 ps that the first levels add on global routes are more than the stage's 5 ps hold
+margin.
+
+The earlier copy, routed without the stage's ``pin_access``, read +1.9 ps at ``s1_data[133]`` where
+the stage read -36.9 ps. On the stage's own routes, read back from its ``groute.odb``, the launch
+register's clock arrives at FF 30 ps earlier than on that copy (301.0 against 331.0 ps) and the
+capture register's 9 ps later (347.8 against 338.4 ps), so the two figures come from two global
+routes of the same first-level nets.
+
+The buffer distance of 60 um did not help. The first-level nets kept their length, the tree
+estimate's register mean at FF fell from 283.4 ps to 243.1 ps, and on global routes 1,337 FF hold
+paths missed before repair. Lane 3's SRAM leads fell to 46 to 62 ps at FF. The fix that follows
+from this is the plan's own trunk: buffers from the west pin along the die, at most about 40 um
+apart and routed on M6 and M7, with the lane branches and the SRAM branches taken from it, so that
+no clock net ahead of the lanes is long enough for its route to matter. It needs a new tree, and is
+left to the closure work.
 
 The read data delay did its work: no SRAM read path is among the hold misses on global routes,
 which were 7,617 on the tree of 847417f. The misses that are left lie on the decoder pipeline's
