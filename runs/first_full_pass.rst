@@ -121,6 +121,119 @@ The read inputs carry their hold buffers, since their minimum input delay is 0 p
 setup margin against the ECO revision's 500 ps budget. Against the base's 400 ps the same path
 has +44.5 ps.
 
-Not yet run when this record was written: detailed route and everything after it, and the trial
-ECO from this ``groute.odb``. The record will be completed from the reports of the same build
-folder.
+Detailed route
+==============
+
+``detailed_route`` first stopped at once (DRT-0509): this OpenROAD no longer takes
+``-bottom_routing_layer``, so the route and fix stages now set the layers with
+``set_routing_layers`` (89dbc98). The route then took 99 minutes on 8 threads (11.7 CPU hours,
+21.9 GB at peak)::
+
+   [INFO DRT-0199]   Number of violations = 40459.      (first iteration)
+   [INFO DRT-0199]   Number of violations = 8239.
+   ...
+   [INFO DRT-0199]   Number of violations = 4.
+   Total wire length = 1466516 um.
+   Total number of vias = 1171051.
+   droute: NOT CLEAN, 4 violations, 0 antenna nets, all nets routed: 1
+
+The four left are M4 spacing errors, one per lane, each between the top edge of a lane's bank 2
+SRAM (y = 110.3 um) and the first bit of a read-data delay chain of bank 0 or 1 in that lane
+(``sram_read_g_lane_0__u_bank_g_bank_0__u_sram_u_ram_0`` and its three twins). The delay stage
+places those chains 1.5 um from their own SRAM's edge without looking at the neighbouring macro.
+The fix is to keep the chains out of the other macros' halos.
+
+Fix stage on extracted routes
+=============================
+
+On the extracted routes (one SPEF for both corners), before repair::
+
+   worst slack max -92.4      (g_lane[0].in_data[167]_reg/D, rd0 against the ECO budget)
+   worst slack min -16.3      (g_lane[0].u_bank.entry_data[1146]_reg/SI at FF)
+   tns max -2659.3
+
+Hold repair added 35 buffers and cleared every miss (+2.0 ps). Setup repair then stopped after 78
+rounds, unable to build a tree from the incremental global route of ``net10388``::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place10388/Y' and net
+   'net10388' at grid (223725, 84075): found route to 1 pins, expected 12
+
+The stage was lost, and e61d37c keeps the moves made before such a stop. Run again, the stage
+left setup at -27.9 ps (TNS -336.1 ps, 391 read-input endpoints, all against the ECO budget),
+hold at +2.0 ps, and 94 new or resized cells. The detailed route after it ended with the same four
+M4 spacing errors, and every net routed.
+
+The rd0 and rd1 input registers miss the ECO budget by up to 92 ps on extracted routes and meet
+the base's 400 ps. After the tree the whole design was within 0.8 ps of the ECO budgets. The
+inputs lost that margin to hold buffers and, as the trial ECO below shows, to the clock: on
+routes, the register branch that clocks them and the gated branches move apart, and the mean
+arrival that the budgets count from moves with them.
+
+Trial ECO
+=========
+
+``make trial-eco`` ran on the pass's ``groute.odb``: pins moved to the ECO order, the ECO budgets,
+a fresh global route, repair as the ECO may (buffers and sizes, unchanged cells locked), and a
+second global route. The first attempt met setup and hold after repair and then lost its
+legalization on one repair buffer (DPL-0036, ``wire33309``), and the trial now widens the
+legalizer's reach as the global route stage does (f4b1fcd).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS setup, FF hold)
+     - Before repair
+     - After repair and reroute
+   * - overflow
+     - none
+     - none
+   * - horizontal tracks free at the ``ret1``/scrub cut (R7 asks for about 850)
+     - 5,121 of 9,869
+     -
+   * - ``rd`` setup, hold
+     - -13.9, -21.0
+     - +39.3, -0.4
+   * - ``ret0`` setup
+     - +141.4
+     - +137.1
+   * - ``ret0_ready`` setup
+     - -20.0
+     - +16.5
+   * - ``ret1`` setup
+     - -30.9
+     - +40.2
+   * - ``ret1_ready`` setup
+     - -43.4
+     - -43.7
+   * - scrub setup, ``scrub_ready`` setup
+     - +157.8, +7.7
+     - +173.7, +38.3
+   * - snoop setup, hold
+     - +2.3, +25.5
+     - +30.4, -14.5
+   * - cells added, cells resized or moved (limit 2,000 together)
+     -
+     - 683, 259
+
+The trial fails on ``ret1_ready`` and on two hold paths. The path report shows the cause::
+
+   Startpoint: ret1_ready (input port clocked by core_clk)
+   Endpoint: ret1_data[6]_reg (rising edge-triggered flip-flop clocked by core_clk)
+   Corner: SS
+                         531.9  531.9   clock network delay (propagated)
+                         520.0 1051.9 v input external delay
+        1   26.7   90.4   71.2 1123.0 v ret1_ready (in)
+       ...  three fanout buffers to 525 load-enable multiplexers ...
+                               1411.9   data arrival time
+                         423.2 1423.2   clock network delay (propagated)
+                               -43.7   slack (VIOLATED)
+
+The budget counts from the registers' mean arrival (531.9 ps at SS on these routes), but the
+``ret1`` output registers, on their clock gate's branch, are clocked 108.7 ps before it. The
+snoop hold miss is the same fault the other way round: ``g_lane[2].u_decoder.snoop_addr[6]_reg``
+is clocked 60 ps after the mean at FF. After the tree, the clock report had every port register
+within 20.8 ps of the mean. On global routes the gated branches and the register branch part by
+up to 100 ps, for the reason given above, and no repair that the ECO may make can win that back.
+The fix is the same trunk. The track and cell counts pass with a wide margin, so the floorplan and
+the port register placement stay as they are.
+
