@@ -55,7 +55,7 @@ $(VIEWS)/$(DESIGN).v: $(BUILD_DIR)/final.v
 
 $(VIEWS)/$(DESIGN)_%.sdc: $(call hashed,constraints/$(DESIGN)_%.sdc)
 	@mkdir -p $(VIEWS)
-	cp $< $@
+	cp constraints/$(DESIGN)_$*.sdc $@
 
 # sign-off, then the project's own checks; every check runs, and the last line counts them
 signoff: $(BUILD_DIR)/final.gds views
