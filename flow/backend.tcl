@@ -28,7 +28,13 @@ proc stage_parasitics {stage} {
   if {$stage in {groute}} {
     estimate_parasitics -global_routing
   } elseif {$stage in {route final}} {
+    # extraction alone leaves the timer without wire parasitics, so the result is read back
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    set spef $::build/reports/${stage}_report.spef
+    write_spef $spef
+    foreach corner $::env(TIMING_CORNERS) {
+      read_spef -corner $corner $spef
+    }
   } else {
     estimate_parasitics -placement
   }

@@ -58,9 +58,11 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(call hashed,constraints/$(DESIGN)_%.sdc)
 	cp constraints/$(DESIGN)_$*.sdc $@
 
 # sign-off, then the project's own checks; every check runs, and the last line counts them
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD_DIR)/final.gds views
 	@passed=0; failed=0; missed=""; \
-	for check in "signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)" \
+	for check in "signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	    "env STAGE=final $(OPENROAD) scripts/clock_report.tcl" \
 	    "$(PYTHON) scripts/scan_shift.py" \
 	    "$(PYTHON) scripts/xcheck.py" \
