@@ -93,6 +93,15 @@ apart and routed on M6 and M7, with the lane branches and the SRAM branches take
 no clock net ahead of the lanes is long enough for its route to matter. It needs a new tree, and is
 left to the closure work.
 
+A third copy took ``repair_clock_nets -max_wire_length 40`` right after the stock tree. The
+register mean at FF rose to 306.1 ps, and on global routes every sampled leaf moved by 25 to 36 ps
+instead of 26 to 77 ps, and 544 FF hold paths missed before repair. The SRAM leads, built on the
+longer tree, came out at 166 to 197 ps at SS, over the 160 ps window, and 2,089 SS hold paths
+missed from the SRAM read data into the assembly registers (-69.7 ps), with the scrub SRAM's write
+data at -181.9 ps. Repeaters on the first levels are the right direction. The SRAM branches must
+then be built from a trunk tap with its lead measured on the final tree, which the trunk will
+give.
+
 The read data delay did its work: no SRAM read path is among the hold misses on global routes,
 which were 7,617 on the tree of 847417f. The misses that are left lie on the decoder pipeline's
 first stage and on scan paths. Hold repair clears them at about 20 buffers a minute.
@@ -237,3 +246,78 @@ up to 100 ps, for the reason given above, and no repair that the ECO may make ca
 The fix is the same trunk. The track and cell counts pass with a wide margin, so the floorplan and
 the port register placement stay as they are.
 
+Sign-off run
+============
+
+GDS and the views followed (the views' SDC copies held the files' hashes, fixed afterwards in
+4de35f3), and
+``signoff run signoff/peebles_ecc.toml -j 8`` ran every check in both modes at SS, TT and FF in 72
+minutes::
+
+   SIGNOFF FAIL peebles_ecc (not signed off): 23 passed; failed: routing, ir, slack, clocks,
+   electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, mutants, gatesim
+     - pass; 14 of 14 runs, 100% lines and 99.4% branches, 29 of 30 and 17 of 20 mutants (the
+       same four survivors as before), 20 of 20 gate-level runs
+   * - size, structure, equiv, rtl, crossings
+     - pass; 65,146 cells after synthesis
+   * - placement, macros, grid, lvs, drc
+     - pass; LVS traces metal and vias to the cells' pins (the kit has no LVS deck), and DRC ran
+       on 132 of 656 windows
+   * - power
+     - pass; 180.3 mW on the workload, 115.0 mW of it in the SRAMs
+   * - corners, parasitics, constrained, sdc, exceptions, goals
+     - pass
+   * - routing
+     - fail: the four M4 spacing errors of the route stage
+   * - ir
+     - fail: 11.06% on VSS and 10.91% on VDD (limit 3%), 77.4 mV at
+       ``clkbuf_leaf_248_core_clk_regs`` (98.0, 2.2 um)
+   * - slack
+     - fail: setup -13.5 ps at SS (41 endpoints, scrub SRAM write data), -25.1 ps at
+       ``scan_out[11]``; hold -12.1 ps at FF on 21 scan inputs, -21.4 ps in shift mode at
+       ``core_rst_n`` into its synchronizer
+   * - clocks
+     - fail: port registers up to 60.3 ps from the mean at SS (limit 50), 244 of 2,701; clock
+       slew 175.8 ps at TT on four pins
+   * - electrical
+     - fail: 274 pins over the 320 ps slew limit at SS, worst 392.7 ps
+   * - record
+     - error: no ``runs/signoff.csv`` yet
+
+The project's own checks ran after it::
+
+   clock_report: FAILED, SRAM lead at FF is 56.7 ps, under 75 ps
+   clock_report: FAILED, a port register at SS is 57.4 ps from the mean, over 30 ps
+   scan_shift: passed, 17 chains
+   xcheck: passed, 912 samples of the control outputs, none unknown
+   slvt_share: passed, SLVT is 0.51% of 94148 cells (limit 35%)
+   check_floorplan: build/peebles_ecc/placed.odb matches the floorplan and scan plan
+   check_floorplan: build/peebles_ecc/final.odb matches the floorplan and scan plan
+   signoff: 5 passed, 2 failed
+
+The clock report first read half the insertion delay (146.7 ps at FF): on the final database it
+extracted the routes without reading them back, so the timer saw no wire parasitics. Fixed in
+78b3dc9, it agrees with sign-off's mean (491.4 ps at SS, 330.8 ps at FF), and the figures above
+are from that run on the same database.
+
+Every miss stands in ``signoff/pending``. In order of weight, the next pass needs:
+
+* a power grid that reaches the south band: the worst drop sits at the south edge, under the pin
+  band's sparse straps;
+* the clock trunk described above, which moves the port registers back towards the mean, lets the
+  SRAM branches take their lead from one tap, and should remove most of the hold repair on routes;
+* ``repair_design`` in the fix stage, for the 274 slew misses, and hold margin on the scan
+  inputs and on ``core_rst_n`` in the shift mode;
+* read-data delay chains kept out of the neighbouring macros' halos;
+* a setup repair on extracted routes that does not stop on RSZ-0074.
+
+The run was one clean-checkout build, resumed from the stage that changed after each of three flow
+fixes (47d6e91, 89dbc98, e61d37c). Its inputs are the RTL of 288a40b and the flow of e61d37c. The
+fixes to the views' SDC and to the clock report came after it.

@@ -128,13 +128,43 @@ figures are blank where the run stopped before that stage.
      -
      - 34,387 with SRAMs, 54%
      - *Read data delay and midway port registers*
-   * - first full pass, clean checkout (running)
-     - 5227fde, from global route 47d6e91
-     - global route (the first attempt lost to DPL-0036); detailed route running
+   * - first full pass, clean checkout
+     - 5227fde, resumed at 47d6e91, 89dbc98 and e61d37c
+     - global route
      - -55.5 (ECO budget)
      - -152.3
      - +3.6
      - 0
      -
      - 34,766 with SRAMs, 55%
+     - *First full pass from a clean checkout*
+   * - same pass, fix stage on extracted routes
+     - e61d37c
+     - routed, repaired
+     - -27.9 (ECO budget)
+     - -336.1
+     - +2.0
+     - 0
+     - 4 (M4 spacing)
+     -
+     - *First full pass from a clean checkout*
+   * - same pass, sign-off run
+     - e61d37c
+     - GDS, SIGNOFF FAIL
+     - -25.1 (base budgets, all modes)
+     -
+     - -21.4 (shift), -12.1 (func FF)
+     - 0
+     - 4 routing, DRC deck clean
+     - 14,359 cells, 54.8% with SRAMs
+     - *First full pass from a clean checkout*
+   * - trial ECO on the pass's global route
+     - groute.odb of the pass, trial stage of dbf11d1
+     - global route with ECO pins, repaired
+     - -43.7 (``ret1_ready``)
+     -
+     - -14.5 (snoop, FF)
+     - 0
+     -
+     - 942 cells touched
      - *First full pass from a clean checkout*
