@@ -307,6 +307,21 @@ extracted the routes without reading them back, so the timer saw no wire parasit
 78b3dc9, it agrees with sign-off's mean (491.4 ps at SS, 330.8 ps at FF), and the figures above
 are from that run on the same database.
 
+Sign-off's VDD node voltages (``ir/VDD.voltage.csv`` of the run), grouped by height, show where
+the drop comes from. The limit of 3% is 21 mV::
+
+   y (um)     nodes    mean drop   max drop   (mV)
+   0-10       27,605        47.4       72.3
+   10-20      25,654        22.8       46.6
+   20-60     109,784     13.7-16.9  21.6-25.9
+   60-160     97,241     10.3-22.0  24.3-39.6
+
+The pin band (the south 10.8 um) has no M6 straps and only every second M5 strap, 0.12 um wide
+and 21.6 um apart, so the port registers and the clock leaves in its bottom rows draw their
+current down thin M5 and along the M1 and M2 rails. The band needs its own supply path that leaves
+the buses' vertical tracks free, and the rest of the die, whose worst nodes reach 22 to 40 mV,
+needs wider or closer straps as well.
+
 Every miss stands in ``signoff/pending``. In order of weight, the next pass needs:
 
 * a power grid that reaches the south band: the worst drop sits at the south edge, under the pin
