@@ -314,7 +314,7 @@ the drop comes from. The limit of 3% is 21 mV::
    0-10       27,605        47.4       72.3
    10-20      25,654        22.8       46.6
    20-60     109,784     13.7-16.9  21.6-25.9
-   60-160     97,241     10.3-22.0  24.3-39.6
+   60-160     97,220     10.3-22.0  24.3-39.6
 
 The pin band (the south 10.8 um) has no M6 straps and only every second M5 strap, 0.12 um wide
 and 21.6 um apart, so the port registers and the clock leaves in its bottom rows draw their
