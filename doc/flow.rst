@@ -531,6 +531,12 @@ registers between corners. SLVT buffers are kept out of the tree. The tree is es
 resistance and capacitance, since the platform's default clock wire (51 ohm/um) is more than twice
 M5's, and clock nets are routed on M4 to M7. The ring tree is a small tree at the west edge.
 
+The plan's trunk, buffered from the west pin along the die on M6 and M7 with the lane branches
+taken from it, is not built yet. The stock tree leaves its first-level nets 50 to 100 um long
+without repeaters. On routes they come out 13 to 45 ps a stage slower than the M5 estimate, and
+the gated branches and the register branch part by up to 100 ps (*First full pass from a clean
+checkout*).
+
 The register tree is built with the SRAM clock pins disconnected, because the tree builder would
 otherwise balance them with the registers.
 
