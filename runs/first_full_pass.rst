@@ -329,8 +329,8 @@ Every miss stands in ``signoff/pending``. In order of weight, the next pass need
 * the clock trunk described above, which moves the port registers back towards the mean, lets the
   SRAM branches take their lead from one tap, and should remove most of the hold repair on routes;
 * ``repair_design`` in the fix stage, or a slew margin at global route, for the 274 slew misses.
-  They lie on 135 nets, nearly all driven by ``OA222x2`` cells of the crossbar's line select, with
-  two or three loads spread over 95 to 131 um (read on ``final.odb`` with the run's SPEF at SS).
+  They lie on 135 nets. The 15 worst are each driven by an ``OA222x2`` of the crossbar's line
+  select, with two or three loads spread over 95 to 131 um (read on ``final.odb`` with the run's SPEF at SS).
   Hold margin is also needed on the scan inputs and on ``core_rst_n`` in the shift mode;
 * read-data delay chains kept out of the neighbouring macros' halos;
 * a setup repair on extracted routes that does not stop on RSZ-0074.
