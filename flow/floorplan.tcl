@@ -96,7 +96,10 @@ set core_ux [um [$core xMax]]
 set core_uy [um [$core yMax]]
 set m4_pitch 0.048
 set north_y [snap [expr {$core_uy - $macro_height}] $m4_pitch]
-set second_y [snap [expr {$north_y - $macro_height}] $m4_pitch]
+# The lowest read-data pin sits 48 nm above the SRAM's edge, so a macro abutted below puts its
+# wide M4 obstruction within the 72 nm that wide metal needs, and the router reports M4 spacing
+# errors there. A gap of one M4 pitch between the rows gives 96 nm.
+set second_y [snap [expr {$north_y - $macro_height - $::env(MACRO_ROW_GAP)}] $m4_pitch]
 set south_band [expr {$second_y - $core_ly}]
 puts "floorplan: macro rows at y = $north_y and $second_y, south band [format %.1f $south_band] um"
 if {$south_band < $::env(SOUTH_BAND_MIN)} {

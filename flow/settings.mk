@@ -32,6 +32,8 @@ export SOUTH_BAND_MIN = 45
 export PAIR_CHANNEL = 14
 export LANE_GAP = 0
 export MACRO_HALO = 2
+# one M4 pitch between the macro rows, see the floorplan script
+export MACRO_ROW_GAP = 0.048
 export CHANNEL_MOUTH = 6
 export PIN_REVISION ?= base
 export SOUTH_PIN_LAYERS = M5 M3 M7

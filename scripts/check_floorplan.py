@@ -98,6 +98,9 @@ def check_macros(block, um):
         check(under.getOrient() == orient and under.getBBox().xMin() == partner.getBBox().xMin()
               and under.getBBox().yMax() <= partner.getBBox().yMin(),
               f"lane {lane}: bank 2 is not under its pair with its pins toward the centre")
+        row_gap = um(partner.getBBox().yMin() - under.getBBox().yMax())
+        check(row_gap >= setting("MACRO_ROW_GAP", float) - 1e-6,
+              f"lane {lane}: bank 2 is {row_gap:.3f} um under its pair, less than the row gap")
         if lane:
             check(west.getBBox().xMin() >= banks[lane - 1, 1].getBBox().xMax(),
                   f"lane {lane} is not east of lane {lane - 1}")
