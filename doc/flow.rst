@@ -680,9 +680,14 @@ Each read data bit of the reorder banks' SRAMs gets a chain of two cells (``HB4x
 ``BUFx2``, RVT) beside its pin (``flow/read_delay.tcl``), because the SRAMs are clocked ahead of
 the registers and their earliest read data would otherwise race into the assembly registers. One
 chain serves every register that the bit reaches. A chain stands 1.5 um beyond its macro's halo,
-and at least as far inside the macro's top and bottom edges. In the first pass a
-chain cell below a bank's lowest pin put its wire at the edge of the bank 2 SRAM below, which gave
-the four M4 spacing errors of that run.
+and at least as far inside the macro's top and bottom edges.
+
+The four M4 spacing errors of the first pass, on the nets from each stacked north SRAM's lowest
+read-data pin to its chain, were first put down to the chain cells. They came back unchanged on
+the pass of 511f192 with the chains inside the macro's edges. The pin itself is the cause: it lies
+48 nm above the SRAM's bottom edge, and the abutted bank 2 SRAM below has an M4 obstruction over
+its whole area, which as wide metal needs 72 nm. The second macro row therefore sits one M4 pitch
+(``MACRO_ROW_GAP``, 48 nm) below the north row, which leaves 96 nm.
 
 
 Repair after the tree

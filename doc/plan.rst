@@ -540,7 +540,9 @@ The lanes run west to east in the order of the data flow: PC0, PC1, a centre col
   14 um channel. A pair is 33.25 + 14 + 33.25 = 80.5 um wide, and four pairs take 322 um of the
   383 um, which leaves 61 um for the centre column and the halos.
 * Second row: bank 2 of each PC under its pair, with its pin edge on the line of the channel, so that
-  the channel continues down to the south band. The scrub SRAM sits in the centre column.
+  the channel continues down to the south band. The row sits one M4 pitch below the north row,
+  because the SRAM's lowest pin is closer to its edge than the spacing that the neighbour's M4
+  obstruction needs. The scrub SRAM sits in the centre column.
 * South band: the two macro rows take 93.6 um of the 147 um and leave 53.4 um, which gives a band of
   about 50 um after the macro halo. It holds the input registers and decoders under their lanes, and
   the crossbar and scrub logic in the centre under ``ret0``, the scrub port and ``ret1``.
