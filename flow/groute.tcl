@@ -13,9 +13,10 @@ file mkdir $reports
 
 # global route
 # congestion is allowed here so that the database and the congestion map are kept for diagnosis;
-# the stage fails below if any overflow is left
+# the stage fails below if the last route leaves any overflow
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 pin_access
+file delete -force $reports/congestion.rpt
 global_route \
   -congestion_iterations $::env(CONGESTION_ITERATIONS) \
   -congestion_report_file $reports/congestion.rpt \
@@ -26,9 +27,11 @@ puts "groute: $congested congested gcells after the first pass"
 
 # timing on the global routes
 # the port budgets take their reference pins from these parasitics
-estimate_parasitics -global_routing
+estimate_parasitics -global_routing -spef_file $build/groute_first.spef
 flow_constraints
 report_slack "groute: before repair"
+puts "groute: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
+  capacitance violations before repair"
 
 # repair
 # Each repair runs inside an incremental session, which routes its new and moved cells' nets when
@@ -43,24 +46,34 @@ proc legalize {} {
     detailed_placement -max_displacement {150 150}
   }
 }
+# the verdict is the congestion that the last route leaves
 proc reroute {report} {
+  global congested
   legalize
+  file delete -force $report
   global_route -end_incremental -congestion_report_file $report -allow_congestion
   check_placement
+  set congested [overflow $report]
 }
 
-# The electrical repair runs on placement parasitics with the stage's margin. On global-route
-# parasitics it took 2 minutes for every 1,000 nets, about 3 hours for the block, because this
-# resizer estimates each net's wires from its global route as it visits it.
+# The electrical repair reads the first route's parasitics back from SPEF. With global-route
+# parasitics as the source, the resizer estimated each net again from its route as it visited it,
+# 2 minutes for every 1,000 nets. On placement parasitics it was quick but blind: on 511f192 it
+# found 75 slew violations, where the global routes gave 1,144 and the extracted routes 1,644.
+# The placement estimate only sets the source for the nets that repair changes.
 set start [clock seconds]
 global_route -start_incremental
 estimate_parasitics -placement
+foreach corner $::env(TIMING_CORNERS) {
+  read_spef -corner $corner $build/groute_first_$corner.spef
+}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 reroute $reports/congestion_design.rpt
-incr congested [overflow $reports/congestion_design.rpt]
 puts "groute: electrical repair [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 report_slack "groute: after electrical repair"
+puts "groute: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
+  capacitance violations after electrical repair"
 
 # setup and hold on global-route parasitics
 # the hold pads are read on routed, legalized cells, so each pad round closes the session and
@@ -73,15 +86,15 @@ puts "groute: setup repair [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
 repair_hold {
   reroute $reports/congestion_pad.rpt
-  incr congested [overflow $reports/congestion_pad.rpt]
   global_route -start_incremental
   estimate_parasitics -global_routing
 }
 reroute $reports/congestion_repair.rpt
-incr congested [overflow $reports/congestion_repair.rpt]
 puts "groute: hold repair [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 report_slack "groute: after repair"
+puts "groute: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
+  capacitance violations after repair"
 
 # antennas
 # the ASAP7 technology LEF states no antenna rules, so the check has nothing to find; it stays so
@@ -96,7 +109,7 @@ report_cut "groute" [ret1_scrub_cut]
 report_design_area
 if {$congested} {
   write_db $build/groute_failed.odb
-  error "global route left $congested congested gcells, see $reports/congestion.rpt and groute_failed.odb"
+  error "global route left $congested congested gcells, see $reports/congestion_repair.rpt and groute_failed.odb"
 }
 # the routes are kept for the trial ECO's base figures; read back, they carry no track usage, so
 # no later route may start from them
