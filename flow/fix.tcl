@@ -90,6 +90,30 @@ proc neighbour_nets {cells} {
   return [dict keys $nets]
 }
 
+# every signal wire outside the clock tree is destroyed, and the nets are routed again on their
+# guides, with a new global route first if a net has none
+proc route_again {round} {
+  global block reports
+  set destroyed 0
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+      incr unguided
+    }
+  }
+  puts "fix: $destroyed signal nets lose their wires and are routed again, $unguided without a guide"
+  if {$unguided} {
+    global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) \
+      -congestion_report_file $reports/congestion_fix_full_$round.rpt
+  }
+}
+
 # one round: repair with only buffers and sizes, the clock tree left alone; the cells that were
 # there stay locked through legalization, so that only new and resized cells move
 proc repair_round {round} {
@@ -158,33 +182,23 @@ proc repair_round {round} {
   filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
   global_connect
   check_placement
-  # Three trials of the incremental route stopped with DRT-1231 at one pin of an untouched net.
-  # After such a stop every signal wire outside the clock tree is destroyed and the nets are
-  # routed again on their guides, with a new global route first if a net has none.
+  # On 511f192 an incremental route after a round of about 1,100 new or resized cells ran 50
+  # minutes and then stopped on DRT-1231, so a round that large routes every signal net again
+  # from the start.
+  set incremental_cells 500
+  if {[llength $changed] > $incremental_cells} {
+    puts "fix: [llength $changed] new or resized cells"
+    route_again $round
+  }
+  # Three trials of the incremental route stopped with DRT-1231 at one pin of an untouched net,
+  # so after such a stop every signal net is routed again.
   for {set attempt 1} {1} {incr attempt} {
     if {![logged output {detailed_route -output_drc $reports/fix_drc_$round.rpt -verbose 1}]} break
     if {$attempt >= $::env(FIX_ROUTE_ATTEMPTS) || ![regexp {DRT-1231\]} $output]} {
       error "detailed route failed, see the log"
     }
-    set destroyed 0
-    set unguided 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-      }
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
-        incr unguided
-      }
-    }
-    puts "fix: detailed route stopped on DRT-1231, $destroyed signal nets lose their wires and are\
-      routed again, $unguided without a guide"
-    if {$unguided} {
-      global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) \
-        -congestion_report_file $reports/congestion_fix_full_$round.rpt
-    }
+    puts "fix: detailed route stopped on DRT-1231"
+    route_again $round
   }
   puts "fix: round $round, [llength $changed] new or resized cells, $removed removed,\
     [dict size $rerouted] nets routed again, [drt::detailed_route_num_drvs] routing violations"
