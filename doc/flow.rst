@@ -724,20 +724,26 @@ Routing
 =======
 
 Global routing uses the platform's 25% reduction on M2 to M7, after pin access. The stage fails
-unless the route ends with no overflow, keeping ``groute_failed.odb`` and the congestion report
-``reports/congestion.rpt`` for inspection. It then repairs, first slew and capacitance, then setup
+unless its last route leaves no overflow, keeping ``groute_failed.odb`` and the congestion reports
+for inspection. The first route's own report can name a gcell that the router's final table does
+not count (one gcell beside the scrub SRAM on 2218852, with no layer given), so that report is
+kept for diagnosis only. It then repairs, first slew and capacitance, then setup
 and hold on global-route parasitics. Each repair runs inside an incremental global route session,
 which routes the nets of new and moved cells when it ends, after legalization. Legalizing after a
 repair that had run outside such a session crashed the router, which did not know the new nets.
 The repairs stay in the session of the first route, because routes read back from a segments file
 carry no track usage (every layer read 0% used), and an incremental route on them neither avoids
-nor reports congestion. The electrical repair runs on placement parasitics, because on global-route
-parasitics this version of the resizer estimates each net's wires from its route as it visits the
-net, which took 2 minutes for every 1,000 nets (about 3 hours for the block). It works with a 25%
-margin on slew and capacitance (``SLEW_MARGIN``). Slews read on global routes passed in the first
-pass, while its extracted routes put 274 pins up to 23% over the limit at SS, most of them on the
-crossbar's line selects, whose two or three loads lie 95 to 131 um apart. The stage writes its
-route segments beside ``groute.odb`` for the trial ECO's base figures.
+nor reports congestion.
+
+The electrical repair works on the first route's parasitics, written to SPEF and read back
+(``groute_first_SS.spef`` and ``_FF``), with a 25% margin on slew and capacitance
+(``SLEW_MARGIN``). With global-route parasitics as its source, this version of the resizer
+estimates each net's wires from its route again as it visits the net, which took 2 minutes for
+every 1,000 nets (about 3 hours for the block). Read back from SPEF, the parasitics stay as they
+are, and only the nets that repair changes are estimated, on placement. Placement parasitics alone
+hid most misses: on 511f192 they showed 75, where the global routes gave 1,144 and the extracted
+routes 1,644, up to 892 ps at SS (*Detailed route of 511f192 and its parasitics*). The stage
+writes its route segments beside ``groute.odb`` for the trial ECO's base figures.
 
 The ASAP7 technology LEF states no antenna rules and the kit has no diode cell, so the antenna
 check finds nothing. It stays in the flow so that a violation would stop it.
@@ -764,9 +770,10 @@ repair on incremental global routes can stop on a net whose route reaches only o
 (RSZ-0074), which ended the first pass's repair after 78 rounds. The stage then marks that net
 ``dont_touch`` and repairs again, up to five times. The incremental detailed route stopped with
 DRT-1231 (a pin without an access point) at the same pin of an untouched net in three trials on
-the first pass's routes, 75 to 90 minutes in. After such a stop, every signal wire outside the
-clock tree is destroyed and the round routes all signal nets again on their guides, with a new
-global route first if a net has no guide. The stage writes ``fix.odb`` and
+the first pass's routes, 75 to 90 minutes in, and once on 511f192 after 50 minutes, at another
+pin. After such a stop, every signal wire outside the clock tree is destroyed and the round routes
+all signal nets again on their guides, with a new global route first if a net has no guide. A
+round that changes more than 500 cells does so from the start. The stage writes ``fix.odb`` and
 ``reports/fix_summary.txt`` (rounds, changed cells, misses left, routing violations), and the
 finish stage reads ``fix.odb``.
 

@@ -312,3 +312,34 @@ figures are blank where the run stopped before that stage.
      -
      -
      - *Hold pads and the global route repairs*
+   * - detailed route of the same pass, and the fix stage's first round on its extracted routes
+     - 511f192
+     - detailed route (8,039 s); fix round 1 stopped on DRT-1231 and routed every net again
+     - -76.9 extracted, before the fix stage (ECO budgets)
+     - -4,523.3
+     - -16.2
+     - 0
+     - 4 (M4 spacing at the abutted macro rows)
+     - 34,473 (with macros)
+     - *Detailed route of 511f192 and its parasitics*
+   * - electrical repair on the first route's parasitics read back from SPEF, trial on the
+       ``groute.odb`` of 511f192
+     - ff482e4
+     - global route (repair only)
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Detailed route of 511f192 and its parasitics*
+   * - macro rows one M4 pitch apart, to global route with the stage scripts of 511f192
+     - 2218852
+     - global route, repaired, then stopped on one gcell of the first route's report
+     - -209.2 before repair, +0.2 after (ECO budgets)
+     - 0 after repair
+     - -22.3 before repair, +0.8 after
+     - 1 gcell in the first route's report, none in the router's table or after repair
+     -
+     -
+     - *Detailed route of 511f192 and its parasitics*
