@@ -131,12 +131,24 @@ That stage stopped: its first route's congestion report named one gcell (186.96,
 the scrub SRAM, capacity 28, usage 29, no layer given), while the router's own final table
 showed no overflow on any layer, and none of the stage's three later routes reported any. The
 stage had added that first count to the later ones. It now judges the congestion that its last
-route leaves (ff482e4). The stage was started again with the electrical repair on the first
-route's parasitics.
+route leaves (ff482e4). The stage was started again from the same tree with the electrical repair
+on the first route's parasitics. The first route was the same (18 extra rounds, 49 minutes beside
+the other runs), and its parasitics showed 1,381 slew misses at the limit::
+
+   groute: 1381 slew and 0 capacitance violations before repair
+   [INFO RSZ-0034] Found 1695 slew violations.
+   [INFO RSZ-0038] Inserted 1527 buffers in 1691 nets.
+   groute: electrical repair 466 s
+   groute: 182 slew and 0 capacitance violations after electrical repair
+
+Setup on the global routes went from -209.2 to -188.5 ps with the electrical repair alone (TNS
+from -56,844.9 to -28,684.0 ps), where the repair on placement parasitics had left it at
+-209.2 ps. The setup and hold repairs of that stage had not ended when this record was written.
 
 Not run
 =======
 
 The fix stage of 511f192 was not seen to its end, and neither its finish stage nor a sign-off
 run was made on it, because the M4 errors rule that layout out. The trial ECO on its
-``groute.odb`` was still in its full global route with the ECO pins when this record was written.
+``groute.odb`` had not ended its full global route with the ECO pins after five and a half hours
+(100 extra rounds at most) when this record was written.

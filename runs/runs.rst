@@ -343,3 +343,13 @@ figures are blank where the run stopped before that stage.
      -
      -
      - *Detailed route of 511f192 and its parasitics*
+   * - the same pass from its tree, with the electrical repair on the first route's parasitics
+     - ff482e4
+     - global route, electrical repair (setup and hold repair running at the stop)
+     - -209.2 before repair, -188.5 after electrical repair (ECO budgets)
+     - -28,684.0 after electrical repair
+     - -22.3 before repair
+     - same first route, 18 extra rounds
+     -
+     -
+     - *Detailed route of 511f192 and its parasitics*
