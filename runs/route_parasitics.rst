@@ -143,7 +143,34 @@ the other runs), and its parasitics showed 1,381 slew misses at the limit::
 
 Setup on the global routes went from -209.2 to -188.5 ps with the electrical repair alone (TNS
 from -56,844.9 to -28,684.0 ps), where the repair on placement parasitics had left it at
--209.2 ps. The setup and hold repairs of that stage had not ended when this record was written.
+-209.2 ps. The stage then ended in 5,857 s beside the other runs, with no congestion left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route stage of 2218852
+     - Stage scripts of 511f192
+     - Electrical repair of ff482e4
+   * - electrical repair
+     - 143 buffers, 756 s
+     - 1,527 buffers, 466 s
+   * - setup repair
+     - 521 s
+     - 482 s
+   * - hold repair
+     - 89 buffers, 838 s
+     - 761 s
+   * - setup and hold after repair (ECO budgets)
+     - +0.2 / +0.8 ps
+     - 0.0 / +1.9 ps
+   * - slew misses at the limit on the global routes after repair
+     - not counted
+     - 183
+   * - free tracks at the ``ret1`` and scrub cut
+     - 5,322 of 9,869
+     - 5,372 of 9,869
+
+Its ``groute.odb`` was not routed in detail in this session.
 
 Not run
 =======

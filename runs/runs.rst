@@ -345,11 +345,11 @@ figures are blank where the run stopped before that stage.
      - *Detailed route of 511f192 and its parasitics*
    * - the same pass from its tree, with the electrical repair on the first route's parasitics
      - ff482e4
-     - global route, electrical repair (setup and hold repair running at the stop)
-     - -209.2 before repair, -188.5 after electrical repair (ECO budgets)
-     - -28,684.0 after electrical repair
-     - -22.3 before repair
-     - same first route, 18 extra rounds
+     - global route, repaired (5,857 s; 1,527 slew buffers, 183 slew misses left)
+     - -209.2 before repair, -188.5 after electrical repair, 0.0 after repair (ECO budgets)
+     - 0 after repair
+     - -22.3 before repair, +1.9 after
+     - same first route, 18 extra rounds; none after repair
      -
      -
      - *Detailed route of 511f192 and its parasitics*
