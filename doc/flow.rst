@@ -771,9 +771,9 @@ repair on incremental global routes can stop on a net whose route reaches only o
 ``dont_touch`` and repairs again, up to five times. The incremental detailed route stopped with
 DRT-1231 (a pin without an access point) at the same pin of an untouched net in three trials on
 the first pass's routes, 75 to 90 minutes in, and once on 511f192 after 50 minutes, at another
-pin. After such a stop, every signal wire outside the clock tree is destroyed and the round routes
-all signal nets again on their guides, with a new global route first if a net has no guide. A
-round that changes more than 500 cells does so from the start. The stage writes ``fix.odb`` and
+pin. After such a stop, the net of the named pin loses its wires and the route is tried again, at
+most three times in all (``FIX_ROUTE_ATTEMPTS``). Routing every signal net again on its guides
+instead ended at 2,587 violations on 511f192, stalled from the eighth pass on. The stage writes ``fix.odb`` and
 ``reports/fix_summary.txt`` (rounds, changed cells, misses left, routing violations), and the
 finish stage reads ``fix.odb``.
 

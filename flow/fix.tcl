@@ -90,30 +90,6 @@ proc neighbour_nets {cells} {
   return [dict keys $nets]
 }
 
-# every signal wire outside the clock tree is destroyed, and the nets are routed again on their
-# guides, with a new global route first if a net has none
-proc route_again {round} {
-  global block reports
-  set destroyed 0
-  set unguided 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
-      incr unguided
-    }
-  }
-  puts "fix: $destroyed signal nets lose their wires and are routed again, $unguided without a guide"
-  if {$unguided} {
-    global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) \
-      -congestion_report_file $reports/congestion_fix_full_$round.rpt
-  }
-}
-
 # one round: repair with only buffers and sizes, the clock tree left alone; the cells that were
 # there stay locked through legalization, so that only new and resized cells move
 proc repair_round {round} {
@@ -182,23 +158,22 @@ proc repair_round {round} {
   filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
   global_connect
   check_placement
-  # On 511f192 an incremental route after a round of about 1,100 new or resized cells ran 50
-  # minutes and then stopped on DRT-1231, so a round that large routes every signal net again
-  # from the start.
-  set incremental_cells 500
-  if {[llength $changed] > $incremental_cells} {
-    puts "fix: [llength $changed] new or resized cells"
-    route_again $round
-  }
-  # Three trials of the incremental route stopped with DRT-1231 at one pin of an untouched net,
-  # so after such a stop every signal net is routed again.
+  # The router stopped with DRT-1231 (a pin without an access point) on an untouched net in three
+  # trials on the first pass and once on 511f192. Routing every signal net again on its guides after
+  # such a stop ended at 2,587 violations on 511f192, so only the named pin's net loses its wires
+  # before the next attempt.
   for {set attempt 1} {1} {incr attempt} {
     if {![logged output {detailed_route -output_drc $reports/fix_drc_$round.rpt -verbose 1}]} break
-    if {$attempt >= $::env(FIX_ROUTE_ATTEMPTS) || ![regexp {DRT-1231\]} $output]} {
+    if {$attempt >= $::env(FIX_ROUTE_ATTEMPTS) || ![regexp {DRT-1231\] Pin (\S+) does not} $output -> name]} {
       error "detailed route failed, see the log"
     }
-    puts "fix: detailed route stopped on DRT-1231"
-    route_again $round
+    set pin [get_pins [string map {\\ {}} $name]]
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "fix: detailed route stopped on DRT-1231 at $name, net [$net getName] is routed again"
   }
   puts "fix: round $round, [llength $changed] new or resized cells, $removed removed,\
     [dict size $rerouted] nets routed again, [drt::detailed_route_num_drvs] routing violations"

@@ -92,9 +92,21 @@ estimates only the nets that it changes. A trial on ``groute.odb`` of 511f192:
 The fix stage's first round repaired the extracted design in a few minutes (853 slew buffers in
 1,330 nets, 81 hold buffers, 142 cells resized, setup +0.05 ps before routing). Its incremental
 detailed route then ran 50 minutes, reached 3,536 violations after the first optimization pass and
-stopped on DRT-1231 at ``g_lane[1].u_decoder.s2_data[101]_reg/D``. As the stage provides, it then
-destroyed the wires of all 82,131 signal nets and routed them again on their guides. A round that
-changes more than 500 cells now goes to that full route at once (c6dceb3).
+stopped on DRT-1231 at ``g_lane[1].u_decoder.s2_data[101]_reg/D``. As the stage provided, it then
+destroyed the wires of all 82,131 signal nets and routed them again on their guides. That route
+did not converge::
+
+   [INFO DRT-0199]   Number of violations = 2587.
+   fix: round 1, 1070 new or resized cells, 135 removed, 11999 nets routed again, 2587 routing violations
+
+It fell from 54,186 violations to 2,587 by the eighth pass and stayed there in every later pass.
+Of the 2,587, 1,044 are M2 end-of-line keep-outs, 271 M3 spacing and 269 M2 shorts, most in the
+second macro row's logic between lane 1's bank 2 and lane 2 (x 125 to 275 um, y 60 to 100 um).
+Nearly all of the resizer's nets among them existed before the round (numbers up to 29,381 in
+``route.odb``), so the round's own nets are not the whole cause, and the cause was not found.
+A rule of c6dceb3 that sent a round of more than 500 changed cells straight to that full route was
+taken out again, and a stop on DRT-1231 now destroys only the wires of the named pin's net before
+the next attempt.
 
 Second pass of the floorplan change
 ===================================
@@ -175,7 +187,8 @@ Its ``groute.odb`` was not routed in detail in this session.
 Not run
 =======
 
-The fix stage of 511f192 was not seen to its end, and neither its finish stage nor a sign-off
-run was made on it, because the M4 errors rule that layout out. The trial ECO on its
+The fix stage of 511f192 was stopped after its first round, and neither its finish stage nor a
+sign-off run was made on it, because the M4 errors rule that layout out. The targeted retry after
+DRT-1231 has not been run. The trial ECO on its
 ``groute.odb`` had not ended its full global route with the ECO pins after five and a half hours
 (100 extra rounds at most) when this record was written.

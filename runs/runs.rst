@@ -314,7 +314,8 @@ figures are blank where the run stopped before that stage.
      - *Hold pads and the global route repairs*
    * - detailed route of the same pass, and the fix stage's first round on its extracted routes
      - 511f192
-     - detailed route (8,039 s); fix round 1 stopped on DRT-1231 and routed every net again
+     - detailed route (8,039 s); fix round 1 stopped on DRT-1231, routed every net again and
+       ended at 2,587 violations
      - -76.9 extracted, before the fix stage (ECO budgets)
      - -4,523.3
      - -16.2
