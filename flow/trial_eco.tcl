@@ -7,14 +7,22 @@ set reports $build/reports
 file mkdir $reports
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 
-# a stage's kept route segments are read back for the base figures; a database from before global
-# route is routed here first, in memory
-set segments $build/$::env(TRIAL_STAGE).segments
-if {[file exists $segments]} {
-  read_global_route_segments $segments
-} else {
-  global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion
+# The base is routed again in this session rather than read back from the stage's segments,
+# because routes read from segments carry no track usage, and the incremental route of the moved
+# pins' nets below would then judge no congestion.
+pin_access
+file delete -force $reports/trial_base_congestion.rpt
+global_route \
+  -congestion_iterations $::env(CONGESTION_ITERATIONS) \
+  -congestion_report_file $reports/trial_base_congestion.rpt \
+  -allow_congestion
+set base_overflow 0
+if {[file exists $reports/trial_base_congestion.rpt]} {
+  set file [open $reports/trial_base_congestion.rpt]
+  set base_overflow [regexp -all -line {^violation type} [read $file]]
+  close $file
 }
+puts "trial eco: base $base_overflow congested gcells"
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -30,17 +38,29 @@ set cut [ret1_scrub_cut]
 set base_free [report_cut "trial eco: base" $cut]
 
 # pins in the ECO order
+# Only the moved ports' nets are routed again, in an incremental session, as in the ECO stage. A
+# full route of every net with the ECO pins had not ended after seven hours. A moved port is
+# connected again so that the router takes its net as changed.
+set pin_boxes [dict create]
+foreach port [$block getBTerms] {
+  set box [$port getBBox]
+  dict set pin_boxes [$port getName] [list [$box xMin] [$box yMin]]
+}
+global_route -start_incremental
 set ::env(PIN_REVISION) eco
 source flow/pins.tcl
-
-# global route with the moved pins
-# Every net is routed again, because routes read back from segments carry no track usage, and an
-# incremental route on them would judge no congestion.
+set moved 0
+foreach port [$block getBTerms] {
+  set box [$port getBBox]
+  set net [$port getNet]
+  if {[dict get $pin_boxes [$port getName]] eq [list [$box xMin] [$box yMin]] || $net eq "NULL"} continue
+  $port disconnect
+  $port connect $net
+  incr moved
+}
+puts "trial eco: $moved ports moved"
 file delete -force $reports/trial_eco_congestion.rpt
-global_route \
-  -congestion_iterations $::env(CONGESTION_ITERATIONS) \
-  -congestion_report_file $reports/trial_eco_congestion.rpt \
-  -allow_congestion
+global_route -end_incremental -congestion_report_file $reports/trial_eco_congestion.rpt -allow_congestion
 report_cut "trial eco: eco pins" $cut
 set misses {}
 # the ECO reroutes about 850 nets across this cut

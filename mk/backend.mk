@@ -161,9 +161,8 @@ signoff: $(BUILD_DIR)/final.gds
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# trial ECO: the base global route with the ECO pin order and budgets, on a copy of its database
-# TRIAL_STAGE=cts routes the tree's database first, where no global route has been kept; the
-# global route stages keep theirs as segments
+# trial ECO: the base routed globally again, with the ECO pin order and budgets, on a copy of its
+# database in memory
 TRIAL_STAGE ?= groute
 trial-eco: $(BUILD_DIR)/$(TRIAL_STAGE).odb $(call hashed,flow/trial_eco.tcl flow/cut.tcl flow/pins.tcl flow/pins/eco.txt)
 	$(call stage,TRIAL_STAGE=$(TRIAL_STAGE) REVISION=eco $(OPENROAD) flow/trial_eco.tcl,trial_eco)
