@@ -24,6 +24,9 @@ global_route \
   -verbose
 set congested [overflow $reports/congestion.rpt]
 puts "groute: $congested congested gcells after the first pass"
+if {$congested} {
+  file copy -force $reports/congestion.rpt $reports/congestion_first.rpt
+}
 
 # timing on the global routes
 # the port budgets take their reference pins from these parasitics
@@ -48,12 +51,10 @@ proc legalize {} {
 }
 # the verdict is the congestion that the last route leaves
 proc reroute {report} {
-  global congested
+  global congested reports
   legalize
-  file delete -force $report
-  global_route -end_incremental -congestion_report_file $report -allow_congestion
+  set congested [route_changes $reports/congestion.rpt $report]
   check_placement
-  set congested [overflow $report]
 }
 
 # The electrical repair reads the first route's parasitics back from SPEF. With global-route

@@ -8,3 +8,46 @@ proc overflow {report} {
   close $file
   return $count
 }
+
+# Ends an incremental session and returns the number of congested gcells that its route leaves,
+# with their report kept as $report. The router writes the report of an incremental route to the
+# file named by the session's first global_route (first_report), whatever file -end_incremental
+# names. Where gcells stay congested, the signal nets through them are taken as changed and
+# routed again, up to twice, since the incremental route moves only the nets that changed.
+proc route_changes {first_report report} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {1} {incr attempt} {
+    file delete -force $first_report $report
+    global_route -end_incremental -congestion_iterations $::env(CONGESTION_ITERATIONS) \
+      -congestion_report_file $first_report -allow_congestion
+    if {[file exists $first_report]} {
+      file rename $first_report $report
+    }
+    set count [overflow $report]
+    if {!$count || $attempt == 2} {
+      return $count
+    }
+
+    set file [open $report]
+    set names [regexp -all -inline -line {net:(\S+)} [read $file]]
+    close $file
+    global_route -start_incremental
+    set nets [dict create]
+    foreach {match name} $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clknet* $name]} continue
+      if {[dict exists $nets $name]} continue
+      dict set nets $name 1
+      set iterm [lindex [$net getITerms] 0]
+      if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+      } else {
+        set port [lindex [$net getBTerms] 0]
+        $port disconnect
+        $port connect $net
+      }
+    }
+    puts "route changes: $count congested gcells, [dict size $nets] signal nets through them routed again"
+  }
+}

@@ -1,5 +1,6 @@
 source flow/backend.tcl
 source flow/cut.tcl
+source flow/overflow.tcl
 open_corners $::env(TRIAL_STAGE) $::env(TIMING_CORNERS)
 set_parasitics
 clock_wires
@@ -11,17 +12,15 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # because routes read from segments carry no track usage, and the incremental route of the moved
 # pins' nets below would then judge no congestion.
 pin_access
-file delete -force $reports/trial_base_congestion.rpt
+file delete -force $reports/trial_congestion.rpt $reports/trial_base_congestion.rpt
 global_route \
   -congestion_iterations $::env(CONGESTION_ITERATIONS) \
-  -congestion_report_file $reports/trial_base_congestion.rpt \
+  -congestion_report_file $reports/trial_congestion.rpt \
   -allow_congestion
-set base_overflow 0
-if {[file exists $reports/trial_base_congestion.rpt]} {
-  set file [open $reports/trial_base_congestion.rpt]
-  set base_overflow [regexp -all -line {^violation type} [read $file]]
-  close $file
+if {[file exists $reports/trial_congestion.rpt]} {
+  file copy $reports/trial_congestion.rpt $reports/trial_base_congestion.rpt
 }
+set base_overflow [overflow $reports/trial_base_congestion.rpt]
 puts "trial eco: base $base_overflow congested gcells"
 
 set block [ord::get_db_block]
@@ -59,20 +58,12 @@ foreach port [$block getBTerms] {
   incr moved
 }
 puts "trial eco: $moved ports moved"
-file delete -force $reports/trial_eco_congestion.rpt
-global_route -end_incremental -congestion_report_file $reports/trial_eco_congestion.rpt -allow_congestion
+set overflow [route_changes $reports/trial_congestion.rpt $reports/trial_eco_congestion.rpt]
 report_cut "trial eco: eco pins" $cut
 set misses {}
 # the ECO reroutes about 850 nets across this cut
 if {$base_free < 850} {
   lappend misses "$base_free free horizontal tracks at the ret1 and scrub cut in the base"
-}
-# the router writes the report only where congestion is left
-set overflow 0
-if {[file exists $reports/trial_eco_congestion.rpt]} {
-  set file [open $reports/trial_eco_congestion.rpt]
-  set overflow [regexp -all -line {^violation type} [read $file]]
-  close $file
 }
 puts "trial eco: $overflow congested gcells"
 if {$overflow} {
@@ -105,6 +96,11 @@ proc port_slacks {title} {
           if {$slack ne "none"} {
             report_checks $direction $ports -path_delay $delay -scenes $corner -digits 1 \
               -fields {fanout cap slew}
+            # the global route of a missed output port's net, by layer
+            if {$direction eq "-to"} {
+              set port_net [get_full_name [get_nets -of_objects [get_ports [get_full_name [$path pin]]]]]
+              report_wire_length -net $port_net -global_route -verbose
+            }
           }
         }
       }
@@ -148,7 +144,11 @@ if {[catch {detailed_placement -max_displacement {60 60}} message]} {
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-global_route -end_incremental -allow_congestion
+set overflow [route_changes $reports/trial_congestion.rpt $reports/trial_repair_congestion.rpt]
+puts "trial eco: $overflow congested gcells after repair"
+if {$overflow} {
+  lappend misses "$overflow congested gcells after repair"
+}
 estimate_parasitics -global_routing
 set added 0
 set changed 0

@@ -164,5 +164,6 @@ signoff: $(BUILD_DIR)/final.gds
 # trial ECO: the base routed globally again, with the ECO pin order and budgets, on a copy of its
 # database in memory
 TRIAL_STAGE ?= groute
-trial-eco: $(BUILD_DIR)/$(TRIAL_STAGE).odb $(call hashed,flow/trial_eco.tcl flow/cut.tcl flow/pins.tcl flow/pins/eco.txt)
+trial-eco: $(BUILD_DIR)/$(TRIAL_STAGE).odb $(call hashed,flow/trial_eco.tcl flow/cut.tcl flow/overflow.tcl flow/pins.tcl \
+		flow/pins/eco.txt)
 	$(call stage,TRIAL_STAGE=$(TRIAL_STAGE) REVISION=eco $(OPENROAD) flow/trial_eco.tcl,trial_eco)
