@@ -90,6 +90,59 @@ proc neighbour_nets {cells} {
   return [dict keys $nets]
 }
 
+# Repair judges its buffers by the estimator, which reads a detoured route as far too short: on
+# the extracted routes of 2218852 a read-data net of 63 um gave 606 ps where the estimate gave
+# 77 ps, and repair left it alone. A net that is still over the slew limit on the extracted routes
+# gets one repeater halfway between its driver and its loads.
+proc repeat_slow_nets {} {
+  global block reports
+  set dbu [$block getDbUnitsPerMicron]
+  set repeater BUFx6f_ASAP7_75t_L
+  report_check_types -max_slew -violators > $reports/fix_slew.txt
+  set file [open $reports/fix_slew.txt]
+  set nets [dict create]
+  foreach {match name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} [read $file]] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] $net
+  }
+  close $file
+  set inserted 0
+  set skipped 0
+  dict for {name net} $nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    set db_net [sta::sta_to_db_net $net]
+    # a net with many loads, a port or a clock is left to repair_design
+    if {[llength $driver] != 1 || ![llength $loads] || [llength $loads] > 4
+        || [llength [get_ports -quiet -of_objects $net]] || [$db_net getSigType] ne "SIGNAL"
+        || [$db_net isDoNotTouch]} {
+      incr skipped
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+    set load_x 0
+    set load_y 0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      set load_x [expr {$load_x + double($x) / [llength $loads]}]
+      set load_y [expr {$load_y + double($y) / [llength $loads]}]
+    }
+    set location [list [expr {($driver_x + $load_x) / 2 / $dbu}] [expr {($driver_y + $load_y) / 2 / $dbu}]]
+    if {[llength $loads] == 1} {
+      insert_buffer -load_pins $loads -buffer_cell $repeater -location $location \
+        -buffer_name repeater -net_name repeater_net
+    } else {
+      insert_buffer -net $net -load_pins $loads -buffer_cell $repeater -location $location \
+        -buffer_name repeater -net_name repeater_net
+    }
+    incr inserted
+  }
+  puts "fix: $inserted repeaters on nets over the slew limit on extracted routes, $skipped such nets\
+    left to repair_design"
+}
+
 # one round: repair with only buffers and sizes, the clock tree left alone; the cells that were
 # there stay locked through legalization, so that only new and resized cells move
 proc repair_round {round} {
@@ -101,6 +154,7 @@ proc repair_round {round} {
   }
   global_route -start_incremental
   repair_design -slew_margin $::env(FIX_SLEW_MARGIN) -cap_margin $::env(FIX_SLEW_MARGIN)
+  repeat_slow_nets
   repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN) -setup_margin 0 -verbose
   repair_setup
 
@@ -158,6 +212,11 @@ proc repair_round {round} {
   filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
   global_connect
   check_placement
+  # the third round of 2218852 changed no cell and still took 50 minutes in the router
+  if {![llength $changed]} {
+    puts "fix: round $round changed no cell"
+    return 0
+  }
   # The router stopped with DRT-1231 (a pin without an access point) on an untouched net in three
   # trials on the first pass and once on 511f192. Routing every signal net again on its guides after
   # such a stop ended at 2,587 violations on 511f192, so only the named pin's net loses its wires
@@ -190,9 +249,13 @@ set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set moves 0
 set round 0
+set routed_rounds 0
 while {[misses] && $round < $::env(FIX_ROUNDS)} {
   incr round
-  incr moves [repair_round $round]
+  set changed [repair_round $round]
+  if {!$changed} break
+  incr moves $changed
+  incr routed_rounds
   write_db $build/fix_round.odb
   exec env EXTRACT_DB=$build/fix_round.odb EXTRACT_SPEF=$build/fix_round.spef \
     openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
@@ -201,8 +264,8 @@ while {[misses] && $round < $::env(FIX_ROUNDS)} {
 }
 set left [misses]
 
-# with no round, the route stage's count stands
-if {$round} {
+# with no routed round, the route stage's count stands
+if {$routed_rounds} {
   set violations [drt::detailed_route_num_drvs]
 } else {
   set source [open $reports/route_summary.txt]
