@@ -29,7 +29,13 @@ incremental detailed route ended with no violation, and none stopped on DRT-1231
    fix: setup -11.1 ps, hold -0.1 ps, 163 slew and 0 capacitance violations
    fix: round 2, 12 new or resized cells, 5 removed, 295 nets routed again, 0 routing violations
    fix: setup -11.8 ps, hold 2.1 ps, 163 slew and 0 capacitance violations
-ROUND3
+   fix: round 3, 0 new or resized cells, 0 removed, 0 nets routed again, 0 routing violations
+   fix: setup -14.2 ps, hold 2.1 ps, 163 slew and 0 capacitance violations
+   fix: NOT CLEAN after 3 rounds, timing misses left: 1, 0 violations, all nets routed: 1
+
+The stage took 10,154 s. Round 3 changed no cell, yet its detailed route ran for about 50 minutes,
+and the extraction after it read setup 2.4 ps worse than after round 2. A round that changes no
+cell now ends the rounds before it routes.
 
 The setup misses lie on the return ports' output registers (``ret0_data``, ``ret1_data``) against
 the ECO budgets, 100 ps tighter than sign-off's. Setup repair ends each round at +0.05 ps on its

@@ -354,3 +354,23 @@ figures are blank where the run stopped before that stage.
      -
      -
      - *Detailed route of 511f192 and its parasitics*
+   * - the same pass routed in detail, extracted, and three fix stage rounds
+     - 354c7bf
+     - final (GDS); detailed route 7,452 s, fix stage 10,154 s
+     - -58.5 before the rounds, -14.2 after (ECO budgets)
+     - -4,111.1 before, -14.2 after
+     - -12.6 before, +2.1 after
+     - 1 gcell of overflow 1 left by the global route stage, read after the run
+     - 0
+     - 34,774 with SRAMs, 55% (global route stage)
+     - *Detailed route and fix stage with the rows apart*
+   * - trial ECO on that pass's global route, moved ports' nets routed incrementally
+     - c458cac
+     - global route with the ECO pins, repaired (12,807 s)
+     - -1,126.9 (scrub port, SS, ECO budgets)
+     -
+     - +2.4 (``ret0_ready``, FF)
+     - 1 gcell in the base, 26 with the ECO pins
+     -
+     -
+     - *Trial ECO on the current flow's global route*
