@@ -215,7 +215,9 @@ dict for {name net} $reroute {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# the router keeps the report's name as a pointer into this string, so it is held in a variable
+set congestion_report $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $congestion_report
 
 filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
 global_connect

@@ -195,7 +195,7 @@ proc repair_round {round} {
     }
   }
   set removed [expr {[dict size $before] - ([llength [$block getInsts]] - [llength $changed])}]
-  global_route -end_incremental -congestion_report_file $reports/congestion_fix_$round.rpt
+  global_route -end_incremental -congestion_report_file $::congestion_report
 
   # The router keeps no access points for the pins of routed nets, and stopped with DRT-1231 when
   # it ripped up such a net beside a new cell. Every net on a cell near a new or resized one is
@@ -247,6 +247,10 @@ flow_constraints
 report_slack "fix: before repair"
 set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The router keeps the report's name as a pointer into the caller's string, and wrote reports to
+# garbage file names once the round's string was gone, so the name lives as long as the session.
+# The detailed route is the stage's verdict, and the report is kept for diagnosis only.
+set congestion_report $reports/congestion_fix.rpt
 set moves 0
 set round 0
 set routed_rounds 0

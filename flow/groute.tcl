@@ -16,10 +16,11 @@ file mkdir $reports
 # the stage fails below if the last route leaves any overflow
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 pin_access
-file delete -force $reports/congestion.rpt
+set congestion_report $reports/congestion.rpt
+file delete -force $congestion_report
 global_route \
   -congestion_iterations $::env(CONGESTION_ITERATIONS) \
-  -congestion_report_file $reports/congestion.rpt \
+  -congestion_report_file $congestion_report \
   -allow_congestion \
   -verbose
 set congested [overflow $reports/congestion.rpt]
@@ -51,9 +52,9 @@ proc legalize {} {
 }
 # the verdict is the congestion that the last route leaves
 proc reroute {report} {
-  global congested reports
+  global congested
   legalize
-  set congested [route_changes $reports/congestion.rpt $report]
+  set congested [route_changes $::congestion_report $report]
   check_placement
 }
 

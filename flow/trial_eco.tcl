@@ -12,10 +12,11 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # because routes read from segments carry no track usage, and the incremental route of the moved
 # pins' nets below would then judge no congestion.
 pin_access
-file delete -force $reports/trial_congestion.rpt $reports/trial_base_congestion.rpt
+set route_report $reports/trial_congestion.rpt
+file delete -force $route_report $reports/trial_base_congestion.rpt
 global_route \
   -congestion_iterations $::env(CONGESTION_ITERATIONS) \
-  -congestion_report_file $reports/trial_congestion.rpt \
+  -congestion_report_file $route_report \
   -allow_congestion
 if {[file exists $reports/trial_congestion.rpt]} {
   file copy $reports/trial_congestion.rpt $reports/trial_base_congestion.rpt
@@ -58,7 +59,7 @@ foreach port [$block getBTerms] {
   incr moved
 }
 puts "trial eco: $moved ports moved"
-set overflow [route_changes $reports/trial_congestion.rpt $reports/trial_eco_congestion.rpt]
+set overflow [route_changes $route_report $reports/trial_eco_congestion.rpt]
 report_cut "trial eco: eco pins" $cut
 set misses {}
 # the ECO reroutes about 850 nets across this cut
@@ -144,7 +145,7 @@ if {[catch {detailed_placement -max_displacement {60 60}} message]} {
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-set overflow [route_changes $reports/trial_congestion.rpt $reports/trial_repair_congestion.rpt]
+set overflow [route_changes $route_report $reports/trial_repair_congestion.rpt]
 puts "trial eco: $overflow congested gcells after repair"
 if {$overflow} {
   lappend misses "$overflow congested gcells after repair"

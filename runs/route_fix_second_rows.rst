@@ -86,10 +86,22 @@ their effect on the extracted slew is not yet measured.
 Congestion reports of incremental routes
 ========================================
 
-The router writes the congestion report of ``global_route -end_incremental`` to the file named
-by the session's first ``global_route``, whatever file the incremental call names. The global
-route stage read its verdict from the named file, which was never written, so it found no
-congestion. This pass's ``congestion.rpt`` had been written again at the stage's end with one
-gcell of overflow 1 at (187.0, 110.0) um, beside the scrub SRAM. The detailed route cleared it.
-The stage now takes the report from the first file after each incremental route, and where gcells
-stay congested the signal nets through them are routed again, twice at most, before the verdict.
+The router keeps the name of its congestion report as a pointer into the caller's string, not as
+a copy. In the trial ECO the report of ``global_route -end_incremental`` went to the file named by
+the session's first ``global_route``, whatever file the incremental call named, and in the fix
+stage, where no full route had run, the reports of rounds 1 and 2 were written to two files with
+garbage names in the working folder (each held the one-gcell report below). The global route
+stage read its verdict from the file that its incremental call named, which was never written,
+so it found no congestion. This pass's ``congestion.rpt`` had been written again near the stage's
+end with one gcell of overflow 1 at (187.0, 110.0) um, beside the scrub SRAM, and the detailed
+route cleared it.
+
+The flow now holds each report's name in a variable that lives as long as the session. After an
+incremental route of the global route stage and of the trial, the report is taken from that
+file, the router's warning ``GRT-0115`` (routing finished with congestion) is read as well, and
+a congested route that wrote no report counts as one gcell, so a missing report cannot pass.
+Where gcells stay congested, the signal nets through them are routed again, twice at most,
+before the verdict. A scratch session on ``placed.odb`` with 90% of every layer's capacity taken
+away, as a bad input, saw the step count 20,000 congested gcells, route 34,139 nets through them
+again twice and return the count, with the report at the name given. The step has not yet run in
+a full global route stage.
