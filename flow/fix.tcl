@@ -239,6 +239,54 @@ proc repair_round {round} {
   return [llength $changed]
 }
 
+proc extract_round {} {
+  global build
+  write_db $build/fix_round.odb
+  exec env EXTRACT_DB=$build/fix_round.odb EXTRACT_SPEF=$build/fix_round.spef \
+    openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
+  read_routes $build/fix_round.spef
+}
+
+# The router reports no violation for a net that it leaves in two pieces: after the rounds of
+# 2218852 the trunk net clknet_trunk_6 was open near the centre tap, which only extraction and
+# sign-off showed. A net whose extracted pins lie in separate networks loses its wires and is
+# routed again, twice at most; returns the number of nets still open.
+proc close_opens {round} {
+  global block build reports
+  for {set attempt 1} {1} {incr attempt} {
+    set list $reports/fix_opens_$round.txt
+    file delete -force $list
+    if {![catch {exec python3 flow/spef_opens.py $build/fix_round.spef --out $list >@ stdout 2>@ stderr}]} {
+      return 0
+    }
+    if {![file exists $list]} {
+      error "the open net check failed on $build/fix_round.spef"
+    }
+    set file [open $list]
+    set names [split [string trim [read $file]] \n]
+    close $file
+    if {$attempt > 2} {
+      return [llength $names]
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "the open net $name is not in the database"
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "fix: round $round, [llength $names] open nets routed again"
+    incr ::routed_rounds
+    if {[logged output {detailed_route -output_drc $reports/fix_drc_open_$round.rpt -verbose 1}]} {
+      error "detailed route of the open nets failed, see the log"
+    }
+    extract_round
+  }
+}
+
 # rounds on the extracted routes
 # each round is extracted in a session of its own, so that this one keeps the router's patches
 # the port budgets take their reference pins from the extracted tree
@@ -254,16 +302,17 @@ set congestion_report $reports/congestion_fix.rpt
 set moves 0
 set round 0
 set routed_rounds 0
+set opens 0
+file copy -force $build/route.spef $build/fix_round.spef
+set opens [close_opens 0]
 while {[misses] && $round < $::env(FIX_ROUNDS)} {
   incr round
   set changed [repair_round $round]
   if {!$changed} break
   incr moves $changed
   incr routed_rounds
-  write_db $build/fix_round.odb
-  exec env EXTRACT_DB=$build/fix_round.odb EXTRACT_SPEF=$build/fix_round.spef \
-    openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
-  read_routes $build/fix_round.spef
+  extract_round
+  set opens [close_opens $round]
   report_slack "fix: after round $round"
 }
 set left [misses]
@@ -283,9 +332,10 @@ puts $summary "cells_changed $moves"
 puts $summary "timing_misses_left $left"
 puts $summary "violations $violations"
 puts $summary "all_nets_routed $routed"
+puts $summary "open_nets $opens"
 close $summary
-if {$left || $violations || !$routed} {
+if {$left || $violations || !$routed || $opens} {
   puts "fix: NOT CLEAN after $round rounds, timing misses left: $left, $violations violations,\
-    all nets routed: $routed"
+    all nets routed: $routed, open nets: $opens"
 }
 write_stage fix
