@@ -374,3 +374,13 @@ figures are blank where the run stopped before that stage.
      -
      -
      - *Trial ECO on the current flow's global route*
+   * - sign-off of that pass (without ``--record``)
+     - 2218852, ff482e4, 354c7bf
+     - sign-off, ``SIGNOFF FAIL``
+     - -14.2
+     - -14.2
+     - +2.1
+     -
+     - 77 markers (M6.W.3, M7.W.3)
+     - 14,370 standard cells
+     - *Sign-off of the pass with the rows apart*
