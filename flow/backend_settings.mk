@@ -13,7 +13,7 @@ export MIN_CLOCK_ROUTING_LAYER = M6
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 # trunk repeaters, at most TRUNK_SPACING um apart, on wires of five times the minimum width and
-# twice its spacing
+# three times its spacing
 export TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export TRUNK_SPACING = 40
 export TRUNK_NDR_LAYERS = M6:M7

@@ -150,10 +150,11 @@ proc stages {from to} {
 # centre column's runs keep that count over their short distance
 set trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
 set trunk_spacing [expr {$::env(TRUNK_SPACING) * $dbu}]
-# five times the minimum width (0.16 um), the narrowest wide width in the layers' width table;
-# the kit's rules M6.W.3 and M7.W.3 forbid an even multiple, which double width was
+# Five times the minimum width (0.16 um) is the narrowest wide width in the layers' width table,
+# and the kit's rules M6.W.3 and M7.W.3 forbid an even multiple such as double width. The spacing
+# of three minimums covers the 0.072 um that the spacing table asks beside a wide wire.
 create_ndr -name clock_trunk -width [list $::env(TRUNK_NDR_LAYERS) *5] \
-  -spacing [list $::env(TRUNK_NDR_LAYERS) *2]
+  -spacing [list $::env(TRUNK_NDR_LAYERS) *3]
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nodes {}
 
