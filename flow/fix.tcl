@@ -37,9 +37,12 @@ proc logged {variable command} {
 # Setup repair on incremental global routes can stop on a net whose route reaches only one of
 # its pins (RSZ-0074), which ended the first pass's repair after 78 rounds. That net is left alone
 # and the repair goes on.
+# Repair judges the nets that it changes by their estimate, and on 2218852 each round ended at
+# +0.05 ps, which the extracted routes of those nets turned into -11 to -14 ps. Repair therefore
+# aims 10 ps above zero.
 proc repair_setup {} {
   for {set attempt 0} {$attempt < $::env(FIX_SETUP_ATTEMPTS)} {incr attempt} {
-    set failed [logged output {repair_timing -setup -setup_margin 0 \
+    set failed [logged output {repair_timing -setup -setup_margin 10 \
       -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose}]
     if {!$failed} {
       return
