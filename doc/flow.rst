@@ -606,17 +606,17 @@ each of them goes to the nearest tap.
      - from trunk nodes, see below
 
 The trunk and the SRAM transport nets take a non-default rule on M6 and M7 of 0.16 um width (five
-times the minimum) and 0.096 um spacing (three times the minimum). The technology LEF's width
-table allows 0.032, 0.16, 0.288, 0.416 and 0.544 um on these layers, and the kit's rules M6.W.3
-and M7.W.3 forbid a width of an even multiple of the minimum. The double width of the earlier
-passes gave 77 such markers in sign-off's DRC. The LEF's spacing table asks 0.072 um beside a
-wire wider than the minimum, more than the double spacing (0.064 um) of the earlier rule, and
-sign-off found spacing errors beside the trunk where the fix stage had routed again. With 0.096 um
-a trunk wire takes five tracks, as the spacing table alone would give. Global routing keeps every clock net that drives no register on M6 and M7
-(``MIN_CLOCK_ROUTING_LAYER``). The router applies its clock layer range only to such nets, so the
-leaf nets are routed on M2 to M7 like signals. The tree is estimated with M5 resistance and
-capacitance (``set_wire_rc -clock -layer M5``), since the platform's default clock wire (51 ohm/um)
-is more than twice M5's and the leaf nets run on the lower layers.
+times the minimum) and 0.096 um spacing (three times the minimum). The technology LEF's width table
+allows 0.032, 0.16, 0.288, 0.416 and 0.544 um on these layers, and the kit's rules M6.W.3 and M7.W.3
+forbid a width of an even multiple of the minimum. The double width of the earlier passes gave 77
+such markers in sign-off's DRC. The LEF's spacing table asks 0.072 um beside a wire wider than the
+minimum, more than the double spacing (0.064 um) of the earlier rule, and sign-off found spacing
+errors beside the trunk where the fix stage had routed again. With 0.096 um a trunk wire takes five
+tracks, as the spacing table alone would give. Global routing keeps every clock net that drives no
+register on M6 and M7 (``MIN_CLOCK_ROUTING_LAYER``). The router applies its clock layer range only
+to such nets, so the leaf nets are routed on M2 to M7 like signals. The tree is estimated with M5
+resistance and capacitance (``set_wire_rc -clock -layer M5``), since the platform's default clock
+wire (51 ohm/um) is more than twice M5's and the leaf nets run on the lower layers.
 
 The gates' root hangs one trunk stage ahead of the tap, because a gated register is reached
 through that root's own small tree and the clock gate itself. With both roots on the tap, the gated
