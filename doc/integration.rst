@@ -198,13 +198,14 @@ Supplies
 and M2 rails, M5 to M7 straps and an M8 and M9 mesh, and the chip's grid must connect to the block
 on these M9 straps. Signals inside the block stay on M1 to M7.
 
-The static IR drop of the block alone, with every strap held at its supply along its length, is
-11.06% on ``VSS`` (77.4 mV) and 10.91% on ``VDD`` (76.3 mV), at a power of 180.3 mW on the bench's
-workload. The SRAMs take 115.0 mW of that from their typical-only view, so these figures are
-estimates. The specification's limit is 3% per rail (18.9 mV at 0.63 V) for the block and the chip
-together. The block's own drop is over that limit and is being worked. Its worst nodes lie at the
-south edge, under the sparse straps of the pin band. No share is left for the chip's grid at
-present. The chip's share will follow from the block's figure once that is final.
+The static IR drop of the block alone, with every strap held at its supply along its length, was
+1.85% on ``VDD`` (13.0 mV) and 1.66% on ``VSS`` (11.6 mV) at a power of 182.45 mW on the bench's
+workload, in the sign-off run of the pass with the rows apart (fix stage of 354c7bf, *Sign-off of
+the pass with the rows apart*). The SRAMs take about 115 mW of that from their typical-only view,
+so these figures are estimates. The specification's limit is 3% per rail for the block and the
+chip together (21 mV at the 0.7 V of the power analysis), so the chip's grid may drop at most
+1.15% (8.0 mV) on ``VDD`` and 1.34% (9.4 mV) on ``VSS`` between its bumps and the block's M9
+straps.
 
 
 Clocks
