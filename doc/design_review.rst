@@ -121,12 +121,18 @@ In the last column, "pending" means that the test or run has not been made.
        about 32 ps at FF. A register beside a macro then misses hold by 4 to 15 ps on about 1,400
        SRAM input nets.
      - medium
-     - The SRAM branch arrives at least 75 ps ahead of the register leaves at FF (about 140 ps at
-       SS). The figures are estimates on the typical-only view.
+     - The SRAM branch arrives ahead of the register leaves at FF by enough for hold without hold
+       buffers, and by at most 160 ps at SS. The figure was 75 ps at FF and is now 55 ps: on the
+       extracted route of 02a544f the SRAMs needed at most 43.4 ps (lead less the worst FF hold
+       slack at the inputs, scrub SRAM), and 75 ps left the earliest SRAM 164.1 ps ahead at SS. The
+       figures are estimates on the typical-only view.
      - Post-CTS report of FF hold at each SRAM input with the derated view, and of the SRAM clock
        advance at SS and FF
      - partly met at 847417f: 11 SRAMs lead by 79 to 110 ps at FF, lane 3's banks 0 and 1 by 67
-       and 60 ps, and their inputs' hold rests on repair (*First clock trees and a global route*)
+       and 60 ps, and their inputs' hold rests on repair (*First clock trees and a global route*).
+       At 02a544f (route stage, extracted) every SRAM leads by 78.3 to 100.7 ps at FF with FF hold
+       slack of at least 50.2 ps at its inputs, and by up to 164.1 ps at SS; the revised window
+       has not yet run (*Pass with the wide trunk rule*)
    * - R9
      - ``scrub_valid`` was driven through a comparator to the pin. Snoop register, 23-bit compare
        and AND with the valid, then the pin, about 364 ps at SS. That fits the 520 ps that a 450 ps

@@ -940,7 +940,7 @@ own checks. Every check runs, and the target fails if any fails.
      - Passes when
    * - ``scripts/clock_report.tcl``
      - at SS, FF and TT, every port register is within 30 ps of the register mean, the SRAM clock
-       pins lead that mean by at least 75 ps at FF and at most 160 ps at SS, every register clock
+       pins lead that mean by at least 55 ps at FF and at most 160 ps at SS, every register clock
        pin has at most 60 ps of slew at TT, and the trunk has a tap for each lane; it lists
        insertion delay and skew of the trunk taps, the gate feeds, each lane's free and gated
        registers, the SRAM pins, port registers, other registers and ring registers

@@ -597,7 +597,7 @@ the lane trees is then long enough for its route to matter. The port budgets are
 mean clock arrival at the register leaves, so insertion delay cancels, and each port register is
 held within 30 ps of that mean. Clock slew at the register pins is held to 60 ps at TT.
 
-The SRAM clock pins have branches of their own from trunk nodes, which arrive at least 75 ps ahead
+The SRAM clock pins have branches of their own from trunk nodes, which arrive at least 55 ps ahead
 of the register mean at FF and at most 160 ps ahead at SS (the advance is made of buffer delay, so
 it grows from FF to SS). The figures below rest on the typical-only SRAM timing view, derated by
 10%, and are estimates.
@@ -613,7 +613,11 @@ it grows from FF to SS). The figures below rest on the typical-only SRAM timing 
    * - SRAM setup and hold, 50 ps typical
      - 55 ps
    * - Hold at an SRAM input, with 10 ps uncertainty
-     - 65 ps, covered by the 75 ps advance at FF
+     - 65 ps, less the launching register's clock to output and the path at FF
+   * - Least advance at FF that meets hold, second-row SRAMs (measured, see below)
+     - 27.3 to 43.4 ps
+   * - Advance at FF
+     - at least 55 ps, 11.6 ps over the largest of those
    * - Write path into the SRAM at SS (1,000 - 140 - 55 - 30 ps)
      - 775 ps, less the launching register
    * - Read path from the SRAM at SS (1,000 + 140 - 240 - 30 ps)
@@ -621,6 +625,14 @@ it grows from FF to SS). The figures below rest on the typical-only SRAM timing 
 
 Without the advance, most of the 3,432 SRAM data, address and control inputs would need hold
 buffers. The advance also gives the read path the time that the write path does not need.
+
+The least advance is the SRAM's lead less the worst FF hold slack at its inputs, read on the
+extracted route of 02a544f (*Pass with the wide trunk rule*). The five SRAMs of the second row sit
+beside the logic that drives them and need 27.3 to 43.4 ps, the scrub SRAM the most. The eight
+north-row SRAMs are reached through repeaters over the second row and need under 15 ps. The plan
+first asked 75 ps at FF from an estimate of the launching register and path. With the SRAMs
+spread over 22 ps, that left the earliest SRAM 164 ps ahead at SS, over the 160 ps bound, so the
+figure is now 55 ps.
 The ring clock has a small tree of its own at the west edge.
 
 

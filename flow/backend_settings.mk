@@ -27,10 +27,13 @@ export CLOCK_BALANCE_ROUNDS = 3
 # branch node is chosen for SRAM_LEAD_TARGET at FF, since the lead at SS is about 1.75 times that
 # transport buffers at most SRAM_TRANSPORT_SPACING um apart, expected to take SRAM_TRANSPORT_DELAY
 # ps a stage at FF; delay buffers expected to take SRAM_DELAY_SLOW at SS and SRAM_DELAY_FAST at FF
-export SRAM_LEAD_MIN = 78
+# From the tree stage to the extracted route of 02a544f the range of leads moved by 1.1 ps at FF
+# and 4.2 ps at SS, and the SRAMs spread over 22 ps, so the minimum sits 5 ps above the plan's
+# 55 ps and the target leaves room below 160 ps at SS.
+export SRAM_LEAD_MIN = 60
 export SRAM_LEAD_MAX = 160
 export SRAM_LEAD_MARGIN = 5
-export SRAM_LEAD_TARGET = 84
+export SRAM_LEAD_TARGET = 70
 export SRAM_TRANSPORT_BUFFER = BUFx16f_ASAP7_75t_L
 export SRAM_TRANSPORT_SPACING = 40
 export SRAM_TRANSPORT_DELAY = 18

@@ -12,7 +12,7 @@ stage_parasitics $stage $corners
 
 # limits from the clock plan, in ps
 set port_offset_max 30
-set sram_lead_min(FF) 75
+set sram_lead_min(FF) 55
 set sram_lead_max(SS) 160
 set slew_max(TT) 60
 
