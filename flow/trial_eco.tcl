@@ -1,6 +1,7 @@
 source flow/backend.tcl
 source flow/cut.tcl
 source flow/overflow.tcl
+source flow/port_buffers.tcl
 open_corners $::env(TRIAL_STAGE) $::env(TIMING_CORNERS)
 set_parasitics
 clock_wires
@@ -49,16 +50,18 @@ foreach port [$block getBTerms] {
 global_route -start_incremental
 set ::env(PIN_REVISION) eco
 source flow/pins.tcl
-set moved 0
+set moved {}
 foreach port [$block getBTerms] {
   set box [$port getBBox]
   set net [$port getNet]
   if {[dict get $pin_boxes [$port getName]] eq [list [$box xMin] [$box yMin]] || $net eq "NULL"} continue
   $port disconnect
   $port connect $net
-  incr moved
+  lappend moved $port
 }
-puts "trial eco: $moved ports moved"
+set port_buffers [move_port_buffers $moved $pin_boxes]
+legalize_only $port_buffers
+puts "trial eco: [llength $moved] ports moved, [llength $port_buffers] port buffers moved with them"
 set overflow [route_changes $route_report $reports/trial_eco_congestion.rpt]
 report_cut "trial eco: eco pins" $cut
 set misses {}
@@ -95,11 +98,15 @@ proc port_slacks {title} {
         if {$slack eq "none" || $slack < 0} {
           lappend found "$group $delay slack $slack at $corner"
           if {$slack ne "none"} {
+            # the path is read before the report, which leaves it invalid
+            set port_net ""
+            if {$direction eq "-to"} {
+              set port_net [get_full_name [get_nets -of_objects [get_ports [get_full_name [$path pin]]]]]
+            }
             report_checks $direction $ports -path_delay $delay -scenes $corner -digits 1 \
               -fields {fanout cap slew}
             # the global route of a missed output port's net, by layer
-            if {$direction eq "-to"} {
-              set port_net [get_full_name [get_nets -of_objects [get_ports [get_full_name [$path pin]]]]]
+            if {$port_net ne ""} {
               report_wire_length -net $port_net -global_route -verbose
             }
           }
@@ -161,9 +168,10 @@ foreach inst [$block getInsts] {
     incr changed
   }
 }
-puts "trial eco: repair added $added cells and resized or moved $changed"
-if {$added + $changed > 2000} {
-  lappend misses "repair touched [expr {$added + $changed}] cells, over 2,000"
+set touched [expr {$added + $changed + [llength $port_buffers]}]
+puts "trial eco: repair added $added cells and resized or moved $changed, $touched cells with the port buffers"
+if {$touched > 2000} {
+  lappend misses "the ECO touched $touched cells, over 2,000"
 }
 set misses [concat $misses [port_slacks "after repair"]]
 

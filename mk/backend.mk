@@ -166,5 +166,5 @@ signoff: $(BUILD_DIR)/final.gds
 # database in memory
 TRIAL_STAGE ?= groute
 trial-eco: $(BUILD_DIR)/$(TRIAL_STAGE).odb $(call hashed,flow/trial_eco.tcl flow/cut.tcl flow/overflow.tcl flow/pins.tcl \
-		flow/pins/eco.txt)
+		flow/port_buffers.tcl flow/pins/eco.txt)
 	$(call stage,TRIAL_STAGE=$(TRIAL_STAGE) REVISION=eco $(OPENROAD) flow/trial_eco.tcl,trial_eco)
