@@ -790,9 +790,11 @@ Trial ECO
 ``make trial-eco`` answers finding R7 of *Peebles-ECC Design Review* before the tree is frozen. It
 reads ``groute.odb``, counts the horizontal tracks across the cut midway between the ``ret1`` and
 scrub spans and the global-route guides that cross it, moves every pin to the ECO order of
-``flow/pins/eco.txt`` with the same placement code as the floorplan, reads the constraints with
-the ECO budgets, routes globally again and times the port groups at SS and FF on global-route
-parasitics. Nothing is written back. The stage fails on any overflow, on negative setup slack at a
+``flow/pins/eco.txt`` with the same placement code as the floorplan, moves the moved ports'
+buffers with them as the ECO stage does, routes the changed nets in an incremental session, reads
+the constraints with the ECO budgets and times the port groups at SS and FF on global-route
+parasitics. It then repairs as the ECO may and counts the cells added, resized or moved, the port
+buffers included. Nothing is written back. The stage fails on any overflow, on negative setup slack at a
 port group, or when fewer than 850 horizontal tracks are free at the cut in the base. With
 ``TRIAL_STAGE=cts`` it starts from the tree's database and routes the base globally first, in the
 same session, without the repair of the global route stage.
@@ -826,6 +828,10 @@ it runs.
    destroy its wire. Every net is then estimated once and the SPEF is read again, because repair
    refuses to start while nets changed after the SPEF was read (EST-0104). The moved ports' nets,
    whose extraction ends at the old pins, are estimated afresh.
+#. Move each moved port's buffer by its pin's own move and legalize those buffers alone, with every
+   other cell locked, then destroy the wires of their nets on the core side too. Left beside the
+   old pins, the buffers reached the new pins along the pin band, which the global router detoured
+   to over 120 fF a net in the trial ECO of 02a544f.
 #. ``repair_design``, setup repair, and hold repair with a margin of 2 ps and at most 1% of the
    cells as buffers. The moved ports' nets are routed globally before repair, and again the nets of
    ``repair_design``. Setup repair removes no buffer, because the incremental global route then

@@ -1,4 +1,5 @@
 source flow/backend.tcl
+source flow/port_buffers.tcl
 set eco $::env(ECO_DIR)
 set reports $eco/reports
 file mkdir $reports
@@ -114,6 +115,7 @@ source flow/pins.tcl
 # A moved pin keeps its net's old route. The port is connected again, so that global route takes
 # the net as changed, and the old wire is destroyed.
 set moved_nets {}
+set moved_ports {}
 foreach port [$block getBTerms] {
   set box [$port getBBox]
   set net [$port getNet]
@@ -124,8 +126,24 @@ foreach port [$block getBTerms] {
     odb::dbWire_destroy [$net getWire]
   }
   lappend moved_nets $net
+  lappend moved_ports $port
 }
 puts "eco: [llength $moved_nets] ports moved"
+
+# port buffers follow their pins, and their nets on the core side are routed again too
+set port_buffers [move_port_buffers $moved_ports $pin_boxes]
+legalize_only $port_buffers
+foreach inst $port_buffers {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net in $moved_nets} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend moved_nets $net
+  }
+}
+puts "eco: [llength $port_buffers] port buffers moved with their pins"
 
 # Setup repair reads the global routes of the nets that it buffers, and a route that still ends at
 # an old pin stops it (GRT-0703). The moved ports' nets, and later the nets of design repair, are

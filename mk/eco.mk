@@ -14,7 +14,8 @@ eco-rules: $(ECO_DIR)/reports/eco_rules.json
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v &: LOGS = $(ECO_DIR)/logs
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v &: REPORTS = $(ECO_DIR)/reports
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v &: $(call hashed,$(BUILD_DIR)/final.odb $(ECO_SPEF) \
-		eco/eco.tcl flow/pins.tcl flow/pins/eco.txt $(BACKEND_SCRIPTS) constraints/$(DESIGN)_func.sdc \
+		eco/eco.tcl flow/pins.tcl flow/port_buffers.tcl flow/pins/eco.txt $(BACKEND_SCRIPTS) \
+		constraints/$(DESIGN)_func.sdc \
 		flow/backend_settings.mk) $(KIT_LIBS) $(CORNER_LIBS)
 	@mkdir -p $(ECO_DIR)
 	cp eco/eco.tcl $(ECO_DIR)/eco.tcl
