@@ -530,7 +530,7 @@ stage before it from ``$(BUILD_DIR)`` and writes its own, so a stage can be reru
      - ``route.odb``
      - decap and fill, detailed route
    * - ``fix``
-     - ``flow/extract.tcl``, ``flow/fix.tcl``
+     - ``flow/extract.tcl``, ``flow/fix_rounds.py``, ``flow/fix.tcl``, ``flow/fix_route.tcl``
      - ``route.spef``, ``fix.odb``
      - hold and setup repair on the extracted routes, new and resized cells routed again
    * - ``finish``
@@ -765,23 +765,31 @@ Repair on the extracted routes
 
 ``flow/extract.tcl`` extracts the routed database in a session of its own and writes
 ``route.spef``, because extraction drops the router's patches from the database it runs in.
-``flow/fix.tcl`` reads that SPEF for both corners and then works in rounds, at most three
-(``FIX_ROUNDS``), while any setup, hold, slew or capacitance miss is left. A round removes the
-fill, repairs slew and capacitance with a 10% margin, hold with a margin of 2 ps and then setup,
-and legalizes with every cell that was there before locked, so that only new and resized cells
-move. The wires of every net on a new or resized cell are removed, the global route is updated
-incrementally, decap and fill go in again, and the detailed router routes what changed. The round's
-database is then extracted by ``flow/extract.tcl`` in a session of its own and read back. Setup
-repair on incremental global routes can stop on a net whose route reaches only one of its pins
-(RSZ-0074), which ended the first pass's repair after 78 rounds. The stage then marks that net
-``dont_touch`` and repairs again, up to five times. The incremental detailed route stopped with
-DRT-1231 (a pin without an access point) at the same pin of an untouched net in three trials on
-the first pass's routes, 75 to 90 minutes in, and once on 511f192 after 50 minutes, at another
-pin. After such a stop, the net of the named pin loses its wires and the route is tried again, at
-most three times in all (``FIX_ROUTE_ATTEMPTS``). Routing every signal net again on its guides
-instead ended at 2,587 violations on 511f192, stalled from the eighth pass on. The stage writes ``fix.odb`` and
-``reports/fix_summary.txt`` (rounds, changed cells, misses left, routing violations), and the
-finish stage reads ``fix.odb``.
+``flow/fix_rounds.py`` runs the stage in rounds, at most three (``FIX_ROUNDS``), while any setup,
+hold, slew or capacitance miss is left, and starts every step in an OpenROAD session of its own.
+A round of ``flow/fix.tcl`` reads the last routed database and its SPEF for both corners, removes
+the fill, repairs slew and capacitance with a 10% margin, gives each net still over the slew limit
+a repeater halfway, repairs hold with a margin of 2 ps and then setup with a margin of 10 ps, and
+legalizes with every cell that was there before locked, so that only new and resized cells move.
+The wires of every net on a new or resized cell and of the nets beside them are removed, the
+global route is updated incrementally, decap and fill go in again, and the database is written.
+``flow/fix_route.tcl`` then routes it in detail, and ``flow/extract.tcl`` extracts the result,
+because extraction drops the router's patches from the database it runs in. Nets that the
+extraction shows open lose their wires and are routed again, twice at most, as are those of the
+route stage's own extraction before the first round.
+
+Setup repair on incremental global routes can stop on a net whose route reaches only one of its
+pins (RSZ-0074), which ended the first pass's repair after 78 rounds. The round then marks that net
+``dont_touch`` and repairs again, up to five times. The detailed route can stop with DRT-1231 (a
+pin without an access point) on a net that was not touched. The route is then tried again from
+the same database in a new session, with that net's wires removed too, at most three times in all
+(``FIX_ROUTE_ATTEMPTS``). A second route in the session of a stopped one never recovered: on
+511f192, with every signal net routed again on its guides, it stalled at 2,587 violations, and on
+02a544f, with only the named net routed again, at 2,060, which the next round's route kept.
+
+A round that changes no cell, or the round after the last, writes ``fix.odb``. The driver writes
+``reports/fix_summary.txt`` (rounds, changed cells, misses left, routing violations, open nets),
+and the finish stage reads ``fix.odb``.
 
 
 Trial ECO
@@ -794,7 +802,8 @@ scrub spans and the global-route guides that cross it, moves every pin to the EC
 buffers with them as the ECO stage does, routes the changed nets in an incremental session, reads
 the constraints with the ECO budgets and times the port groups at SS and FF on global-route
 parasitics. It then repairs as the ECO may and counts the cells added, resized or moved, the port
-buffers included. Nothing is written back. The stage fails on any overflow, on negative setup slack at a
+buffers included. The stage's database is not written back. The database with the ECO pins and
+the global routes of their nets is kept as ``trial_eco_pins.odb`` for diagnosis. The stage fails on any overflow, on negative setup slack at a
 port group, or when fewer than 850 horizontal tracks are free at the cut in the base. With
 ``TRIAL_STAGE=cts`` it starts from the tree's database and routes the base globally first, in the
 same session, without the repair of the global route stage.

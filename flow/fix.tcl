@@ -1,5 +1,11 @@
 source flow/backend.tcl
-open_corners route $::env(TIMING_CORNERS)
+
+# One round a session: the rounds' detailed routes, their extraction and the open net check run in
+# sessions of their own, driven by flow/fix_rounds.py. This session reads the last routed database
+# and its extraction, and either repairs and writes the database to route, or, when nothing is left
+# to repair or the rounds are spent, writes the stage's result.
+set round $::env(FIX_ROUND)
+open_corners fix_round $::env(TIMING_CORNERS)
 set_parasitics
 clock_wires
 set clock_tree_built 1
@@ -218,127 +224,34 @@ proc repair_round {round} {
   # the third round of 2218852 changed no cell and still took 50 minutes in the router
   if {![llength $changed]} {
     puts "fix: round $round changed no cell"
-    return 0
+  } else {
+    puts "fix: round $round, [llength $changed] new or resized cells, $removed removed,\
+      [dict size $rerouted] nets to route again"
   }
-  # The router stopped with DRT-1231 (a pin without an access point) on an untouched net in three
-  # trials on the first pass and once on 511f192. Routing every signal net again on its guides after
-  # such a stop ended at 2,587 violations on 511f192, so only the named pin's net loses its wires
-  # before the next attempt.
-  for {set attempt 1} {1} {incr attempt} {
-    if {![logged output {detailed_route -output_drc $reports/fix_drc_$round.rpt -verbose 1}]} break
-    if {$attempt >= $::env(FIX_ROUTE_ATTEMPTS) || ![regexp {DRT-1231\] Pin (\S+) does not} $output -> name]} {
-      error "detailed route failed, see the log"
-    }
-    set pin [get_pins [string map {\\ {}} $name]]
-    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "fix: detailed route stopped on DRT-1231 at $name, net [$net getName] is routed again"
-  }
-  puts "fix: round $round, [llength $changed] new or resized cells, $removed removed,\
-    [dict size $rerouted] nets routed again, [drt::detailed_route_num_drvs] routing violations"
   return [llength $changed]
 }
 
-proc extract_round {} {
-  global build
-  write_db $build/fix_round.odb
-  exec env EXTRACT_DB=$build/fix_round.odb EXTRACT_SPEF=$build/fix_round.spef \
-    openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
-  read_routes $build/fix_round.spef
-}
-
-# The router reports no violation for a net that it leaves in two pieces: after the rounds of
-# 2218852 the trunk net clknet_trunk_6 was open near the centre tap, which only extraction and
-# sign-off showed. A net whose extracted pins lie in separate networks loses its wires and is
-# routed again, twice at most; returns the number of nets still open.
-proc close_opens {round} {
-  global block build reports
-  for {set attempt 1} {1} {incr attempt} {
-    set list $reports/fix_opens_$round.txt
-    file delete -force $list
-    if {![catch {exec python3 flow/spef_opens.py $build/fix_round.spef --out $list >@ stdout 2>@ stderr}]} {
-      return 0
-    }
-    if {![file exists $list]} {
-      error "the open net check failed on $build/fix_round.spef"
-    }
-    set file [open $list]
-    set names [split [string trim [read $file]] \n]
-    close $file
-    if {$attempt > 2} {
-      return [llength $names]
-    }
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "the open net $name is not in the database"
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    puts "fix: round $round, [llength $names] open nets routed again"
-    incr ::routed_rounds
-    if {[logged output {detailed_route -output_drc $reports/fix_drc_open_$round.rpt -verbose 1}]} {
-      error "detailed route of the open nets failed, see the log"
-    }
-    extract_round
-  }
-}
-
 # rounds on the extracted routes
-# each round is extracted in a session of its own, so that this one keeps the router's patches
 # the port budgets take their reference pins from the extracted tree
-read_routes $build/route.spef
+read_routes $build/fix_round.spef
 flow_constraints
-report_slack "fix: before repair"
-set_thread_count $::env(ROUTE_THREADS)
+report_slack "fix: before round $round"
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # The router keeps the report's name as a pointer into the caller's string, and wrote reports to
 # garbage file names once the round's string was gone, so the name lives as long as the session.
-# The detailed route is the stage's verdict, and the report is kept for diagnosis only.
 set congestion_report $reports/congestion_fix.rpt
-set moves 0
-set round 0
-set routed_rounds 0
-set opens 0
-file copy -force $build/route.spef $build/fix_round.spef
-set opens [close_opens 0]
-while {[misses] && $round < $::env(FIX_ROUNDS)} {
-  incr round
-  set changed [repair_round $round]
-  if {!$changed} break
-  incr moves $changed
-  incr routed_rounds
-  extract_round
-  set opens [close_opens $round]
-  report_slack "fix: after round $round"
-}
 set left [misses]
-
-# with no routed round, the route stage's count stands
-if {$routed_rounds} {
-  set violations [drt::detailed_route_num_drvs]
+set changed 0
+if {$left && $round <= $::env(FIX_ROUNDS)} {
+  set changed [repair_round $round]
+}
+set result [open $reports/fix_round_result.txt w]
+puts $result "changed $changed"
+puts $result "timing_misses_left $left"
+puts $result "all_nets_routed [design_is_routed]"
+close $result
+if {$changed} {
+  write_db $build/fix_preroute.odb
 } else {
-  set source [open $reports/route_summary.txt]
-  regexp -line {^violations (\d+)$} [read $source] -> violations
-  close $source
+  write_stage fix
 }
-set routed [design_is_routed]
-set summary [open $reports/fix_summary.txt w]
-puts $summary "rounds $round"
-puts $summary "cells_changed $moves"
-puts $summary "timing_misses_left $left"
-puts $summary "violations $violations"
-puts $summary "all_nets_routed $routed"
-puts $summary "open_nets $opens"
-close $summary
-if {$left || $violations || !$routed || $opens} {
-  puts "fix: NOT CLEAN after $round rounds, timing misses left: $left, $violations violations,\
-    all nets routed: $routed, open nets: $opens"
-}
-write_stage fix

@@ -63,6 +63,8 @@ set port_buffers [move_port_buffers $moved $pin_boxes]
 legalize_only $port_buffers
 puts "trial eco: [llength $moved] ports moved, [llength $port_buffers] port buffers moved with them"
 set overflow [route_changes $route_report $reports/trial_eco_congestion.rpt]
+# kept for diagnosis: the database holds the global routes of the moved ports' nets
+write_db $build/trial_eco_pins.odb
 report_cut "trial eco: eco pins" $cut
 set misses {}
 # the ECO reroutes about 850 nets across this cut
@@ -101,7 +103,8 @@ proc port_slacks {title} {
             # the path is read before the report, which leaves it invalid
             set port_net ""
             if {$direction eq "-to"} {
-              set port_net [get_full_name [get_nets -of_objects [get_ports [get_full_name [$path pin]]]]]
+              set port_net [[[ord::get_db_block] findBTerm [get_full_name [$path pin]]] getNet]
+              set port_net [$port_net getName]
             }
             report_checks $direction $ports -path_delay $delay -scenes $corner -digits 1 \
               -fields {fanout cap slew}

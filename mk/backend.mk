@@ -28,9 +28,9 @@ fix: $(BUILD_DIR)/fix.odb
 $(BUILD_DIR)/route.spef: $(BUILD_DIR)/route.odb $(call hashed,flow/extract.tcl flow/common.tcl)
 	$(call stage,$(OPENROAD) flow/extract.tcl,extract)
 
-$(BUILD_DIR)/fix.odb: $(BUILD_DIR)/route.spef $(call hashed,flow/fix.tcl flow/extract.tcl flow/spef_opens.py \
-		$(BACKEND_SCRIPTS))
-	$(call stage,$(OPENROAD) flow/fix.tcl,fix)
+$(BUILD_DIR)/fix.odb: $(BUILD_DIR)/route.spef $(call hashed,flow/fix_rounds.py flow/fix.tcl flow/fix_route.tcl \
+		flow/extract.tcl flow/spef_opens.py $(BACKEND_SCRIPTS))
+	$(call stage,$(PYTHON) flow/fix_rounds.py,fix)
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/fix.odb \
 		$(call hashed,flow/finish.tcl $(BACKEND_SCRIPTS))
