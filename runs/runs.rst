@@ -384,3 +384,33 @@ figures are blank where the run stopped before that stage.
      - 77 markers (M6.W.3, M7.W.3)
      - 14,370 standard cells
      - *Sign-off of the pass with the rows apart*
+   * - pass with the wide trunk rule, from an empty build folder
+     - baa5b3e (placement), 02a544f (tree to route)
+     - detailed route, extracted
+     - +0.6 (global route, ECO budgets)
+     - 0
+     - +3.3 (global route)
+     - 0
+     - 0
+     - 34,728 with SRAMs, 55%
+     - *Pass with the wide trunk rule*
+   * - its fix stage
+     - 3ffb41c
+     - fix round 2, stopped
+     - -74.8 before, +3.9 after round 1
+     -
+     - -13.4 before, +1.9 after round 1
+     -
+     - 2,060 (router, after a retry on DRT-1231)
+     -
+     - *Pass with the wide trunk rule*
+   * - trial ECO on that pass's global route, port buffers moved with their pins
+     - 854792b
+     - global route with the ECO pins, stopped before repair
+     - -1,195.9 (``ret1``, SS, ECO budgets)
+     -
+     -
+     - 18 gcells with the ECO pins
+     -
+     -
+     - *Pass with the wide trunk rule*
