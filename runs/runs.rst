@@ -414,3 +414,13 @@ figures are blank where the run stopped before that stage.
      -
      -
      - *Pass with the wide trunk rule*
+   * - pass with the revised SRAM lead (tree from that pass's placement)
+     - 6bf6180 (tree to route), 27b0c55 (fix)
+     - fix round 1 (running at the record)
+     - +0.7 (global route, ECO budgets); -50.7 on the extracted route
+     - 0
+     - +4.8 (global route); -8.9 on the extracted route
+     - 0
+     - 0
+     -
+     - *Pass with the revised SRAM lead*

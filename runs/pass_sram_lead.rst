@@ -1,0 +1,108 @@
+====================================
+Pass with the revised SRAM lead
+====================================
+
+This pass starts from the placement of the pass with the wide trunk rule (the same ``placed.odb``,
+copied with its hash files into a second build folder) and runs the tree stage of 6bf6180, whose
+SRAM branches aim at 70 ps of lead at FF with a minimum of 60 ps (finding R8 revised to 55 ps).
+The global and detailed routes use the same scripts as that pass, and the fix stage those of
+27b0c55, with every detailed route in a session of its own. ``make finish THREADS=8
+ROUTE_THREADS=8`` ran the back end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - clock tree
+     - 734
+     - setup +0.8 ps, hold 0.0 ps after repair (ECO budgets), 10 hold buffers
+   * - global route
+     - 2,783
+     - no congested gcell; setup +0.7 ps, hold +4.8 ps, 388 slew misses on the global routes
+   * - detailed route
+     - 3,575
+     - 0 violations, 0 antenna violations
+   * - extraction
+     - 78
+     -
+
+Clock tree
+==========
+
+The clock report on the tree stage (placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - SRAM lead (ps)
+     - Port registers from the mean (ps)
+   * - SS
+     - 111.4 to 135.0
+     - 24.2
+   * - TT
+     - 80.1 to 98.4
+     - 21.8
+   * - FF
+     - 62.7 to 78.9
+     - 22.2
+
+The SS lead is 25 ps lower than in the pass with the wide trunk rule, and the register clock slew
+is at most 32.0 ps at TT.
+
+Global route
+============
+
+The hold repair took 1,078 s against 490 s in the earlier pass, and the electrical repair left
+388 slew misses against 73::
+
+   groute: before repair
+   worst slack max -258.2
+   worst slack min -63.0
+   groute: 2530 slew and 0 capacitance violations before repair
+   groute: 398 slew and 0 capacitance violations after electrical repair
+   groute: hold repair 1078 s
+   groute: after repair
+   worst slack max 0.7
+   worst slack min 4.8
+   groute: 388 slew and 0 capacitance violations after repair
+   groute: cut at x 228.4 um, 9869 horizontal tracks, 4804 used, 5065 free
+
+The worst hold miss before repair is on a scan path in the crossbar
+(``u_xbar.g_port[0].skid_q[434]_reg/SI``), -63.0 ps against -24.2 ps in the earlier pass. Why the
+slew misses grew was not read.
+
+Fix stage
+=========
+
+::
+
+   spef opens: 0 of 97285 nets open in build/peebles_ecc/fix_round.spef
+   fix: before round 1
+   fix: setup -50.7 ps, hold -8.9 ps, 377 slew and 0 capacitance violations
+   fix: 204 repeaters on nets over the slew limit on extracted routes, 1 such nets left to repair_design
+   fix: round 1, 562 new or resized cells, 272 removed, 8738 nets to route again
+
+Clock tree on the extracted route
+=================================
+
+``scripts/clock_report.tcl`` on ``route.odb`` with its own extraction (scratch build folder)
+fails three limits::
+
+   route, corner SS, core_clk register mean 517.6 ps
+   SRAM lead over the register mean 99.3 to 149.5 ps
+   clock_report: FAILED, a port register at SS is 30.0 ps from the mean, over 30 ps
+   route, corner FF, core_clk register mean 324.2 ps
+   SRAM lead over the register mean 54.8 to 86.6 ps
+   clock_report: FAILED, SRAM lead at FF is 54.8 ps, under 55 ps
+   register clock pins: slew at most 106.3 ps (u_scrub.stage_data[0][0]_reg/CLK), 5 over 60 ps
+   clock_report: FAILED, 5 register clock pins over 60 ps of slew at TT
+
+The SS lead now has 10.5 ps to spare, but the SRAMs spread over 31.8 ps at FF after routing against
+16.2 ps on the tree stage, where the pass with the wide trunk rule kept its spread. Which branches
+moved was not read. The slew misses lie on the leaf ``clknet_leaf_30_clknet_regs_centre``, whose
+``BUFx16f`` at (214.8, 113.5) um drives 13 registers of the scrub unit between y = 81.4 and
+113.5 um, within the 40 um that the tree stage allows a register from its leaf. Its route was not
+read. The pass with the wide trunk rule had no register clock pin over 38.6 ps there.
