@@ -615,9 +615,9 @@ it grows from FF to SS). The figures below rest on the typical-only SRAM timing 
    * - Hold at an SRAM input, with 10 ps uncertainty
      - 65 ps, less the launching register's clock to output and the path at FF
    * - Least advance at FF that meets hold, second-row SRAMs (measured, see below)
-     - 27.3 to 43.4 ps
+     - 27.3 to 47.1 ps
    * - Advance at FF
-     - at least 55 ps, 11.6 ps over the largest of those
+     - at least 55 ps, 7.9 ps over the largest of those
    * - Write path into the SRAM at SS (1,000 - 140 - 55 - 30 ps)
      - 775 ps, less the launching register
    * - Read path from the SRAM at SS (1,000 + 140 - 240 - 30 ps)
@@ -627,8 +627,9 @@ Without the advance, most of the 3,432 SRAM data, address and control inputs wou
 buffers. The advance also gives the read path the time that the write path does not need.
 
 The least advance is the SRAM's lead less the worst FF hold slack at its inputs, read on the
-extracted route of 02a544f (*Pass with the wide trunk rule*). The five SRAMs of the second row sit
-beside the logic that drives them and need 27.3 to 43.4 ps, the scrub SRAM the most. The eight
+extracted routes of 02a544f and 6bf6180 (*Pass with the wide trunk rule*, *Pass with the revised
+SRAM lead*). The five SRAMs of the second row sit beside the logic that drives them and need 27.3
+to 43.4 ps on the first and 32.8 to 47.1 ps on the second, the scrub SRAM the most. The eight
 north-row SRAMs are reached through repeaters over the second row and need under 15 ps. The plan
 first asked 75 ps at FF from an estimate of the launching register and path. With the SRAMs
 spread over 22 ps, that left the earliest SRAM 164 ps ahead at SS, over the 160 ps bound, so the

@@ -106,3 +106,10 @@ moved was not read. The slew misses lie on the leaf ``clknet_leaf_30_clknet_regs
 ``BUFx16f`` at (214.8, 113.5) um drives 13 registers of the scrub unit between y = 81.4 and
 113.5 um, within the 40 um that the tree stage allows a register from its leaf. Its route was not
 read. The pass with the wide trunk rule had no register clock pin over 38.6 ps there.
+
+The SRAM clock arrivals and the worst FF hold slack at each SRAM's inputs, read on the same route
+as in the earlier pass, show that lane 2's three SRAMs came out late: 54.8, 59.5 and 61.4 ps of
+lead at FF, against 62.7 ps or more on the tree stage. Every SRAM input still meets FF hold, by
+16.1 ps at least (lane 2, bank 2). Lead less slack is 32.8 to 47.1 ps at the second-row SRAMs (the
+scrub SRAM the most) and at most 11.7 ps in the north row, so the revised 55 ps keeps 7.9 ps over
+the largest need.
