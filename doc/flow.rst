@@ -799,7 +799,7 @@ Trial ECO
 reads ``groute.odb``, counts the horizontal tracks across the cut midway between the ``ret1`` and
 scrub spans and the global-route guides that cross it, moves every pin to the ECO order of
 ``flow/pins/eco.txt`` with the same placement code as the floorplan, moves the moved ports'
-buffers with them as the ECO stage does, routes the changed nets in an incremental session, reads
+buffers and the cells of their chains beside the old pins with them as the ECO stage does, routes the changed nets in an incremental session, reads
 the constraints with the ECO budgets and times the port groups at SS and FF on global-route
 parasitics. It then repairs as the ECO may and counts the cells added, resized or moved, the port
 buffers included. The stage's database is not written back. The database with the ECO pins and
@@ -837,10 +837,12 @@ it runs.
    destroy its wire. Every net is then estimated once and the SPEF is read again, because repair
    refuses to start while nets changed after the SPEF was read (EST-0104). The moved ports' nets,
    whose extraction ends at the old pins, are estimated afresh.
-#. Move each moved port's buffer by its pin's own move and legalize those buffers alone, with every
-   other cell locked, then destroy the wires of their nets on the core side too. Left beside the
-   old pins, the buffers reached the new pins along the pin band, which the global router detoured
-   to over 120 fF a net in the trial ECO of 02a544f.
+#. Move each moved port's buffer, and every other cell of the port's own chain (the cells between
+   the port and its register that serve no other load) within 15 um of the old pin, by the pin's
+   own move, and legalize those cells alone, with every other cell locked. Then destroy the wires
+   of their nets on the core side too. Left beside the old pins, such cells reached the new pins
+   along the pin band, which the global router detoured to over 120 fF a net in the trial ECO of
+   02a544f. On that pass this moves 825 buffers and 72 inverters and buffers of 67 scrub outputs.
 #. ``repair_design``, setup repair, and hold repair with a margin of 2 ps and at most 1% of the
    cells as buffers. The moved ports' nets are routed globally before repair, and again the nets of
    ``repair_design``. Setup repair removes no buffer, because the incremental global route then

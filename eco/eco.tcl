@@ -143,7 +143,7 @@ foreach inst $port_buffers {
     lappend moved_nets $net
   }
 }
-puts "eco: [llength $port_buffers] port buffers moved with their pins"
+puts "eco: [llength $port_buffers] cells of the ports' chains moved with their pins"
 
 # Setup repair reads the global routes of the nets that it buffers, and a route that still ends at
 # an old pin stops it (GRT-0703). The moved ports' nets, and later the nets of design repair, are

@@ -61,7 +61,7 @@ foreach port [$block getBTerms] {
 }
 set port_buffers [move_port_buffers $moved $pin_boxes]
 legalize_only $port_buffers
-puts "trial eco: [llength $moved] ports moved, [llength $port_buffers] port buffers moved with them"
+puts "trial eco: [llength $moved] ports moved, [llength $port_buffers] cells of their chains moved with them"
 set overflow [route_changes $route_report $reports/trial_eco_congestion.rpt]
 # kept for diagnosis: the database holds the global routes of the moved ports' nets
 write_db $build/trial_eco_pins.odb

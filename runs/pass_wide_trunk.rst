@@ -177,3 +177,18 @@ with 1,075.7 ps of wire delay, and 14 congested gcells. Moving the buffers with 
 help, so the long wires are not those between a buffer and its pin. Both runs stopped before repair
 on errors in the diagnosis code (signal 11 after ``report_checks``, then STA-0100 on a port), which
 are fixed. The trial now keeps its database with the ECO pins for a quicker diagnosis.
+
+The third trial (27b0c55) kept the database with the ECO pins and their global routes, which was
+read in a scratch session. With its buffer beside the new pin, ``ret1_data[67]``'s net from the
+placement buffer beside the register at (215.8, 42.8) um to the port buffer at (184.4, 1.2) um,
+73 um apart, has 170 guides over 432.6 um, reaching up to y = 148.2 um, past both macro rows.
+The route of ``scrub_data[100]`` runs from its register at x = 232.4 um to an inverter that stayed
+beside the old pin at x = 191.3 um, and from there 81 um back along the pin band (y 1.1 to 17.7 um)
+to its moved buffer at x = 272.6 um, 224.6 um of guides. In the base, 67 scrub outputs keep one or
+two cells besides the buffer within 15 um of the pin, and no ``ret1`` output does. The long
+``ret1`` routes are detours around the 18 congested gcells of the south band, and the scrub chains
+that double back along the pin band add to that band's load.
+
+The ECO stage and the trial now move every cell of a moved port's own chain (the cells between the
+port and its register that serve no other load) that stands within 15 um of the old pin: 825
+buffers and 72 further cells on this pass. That trial has not yet run.
