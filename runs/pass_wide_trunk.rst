@@ -189,6 +189,18 @@ two cells besides the buffer within 15 um of the pin, and no ``ret1`` output doe
 ``ret1`` routes are detours around the 18 congested gcells of the south band, and the scrub chains
 that double back along the pin band add to that band's load.
 
+Before repair, that trial read (worst setup slack of each group with the ECO budgets, ps)::
+
+   group          SS max    FF max
+   rd              -38.7    +212.6
+   ret0           +210.8    +319.0
+   ret0_ready       +1.8    +193.6
+   ret1          -1195.9    -958.8
+   ret1_ready      +11.8    +167.8
+   scrub         -1302.8    -799.6
+   scrub_ready     -21.3    +253.8
+   snoop            +1.9    +253.9
+
 The ECO stage and the trial now move every cell of a moved port's own chain (the cells between the
 port and its register that serve no other load) that stands within 15 um of the old pin: 825
 buffers and 72 further cells on this pass. That trial has not yet run.
