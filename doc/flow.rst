@@ -798,15 +798,16 @@ Trial ECO
 ``make trial-eco`` answers finding R7 of *Peebles-ECC Design Review* before the tree is frozen. It
 reads ``groute.odb``, counts the horizontal tracks across the cut midway between the ``ret1`` and
 scrub spans and the global-route guides that cross it, moves every pin to the ECO order of
-``flow/pins/eco.txt`` with the same placement code as the floorplan, moves the moved ports'
-buffers and the cells of their chains beside the old pins with them as the ECO stage does, routes the changed nets in an incremental session, reads
-the constraints with the ECO budgets and times the port groups at SS and FF on global-route
-parasitics. It then repairs as the ECO may and counts the cells added, resized or moved, the port
-buffers included. The stage's database is not written back. The database with the ECO pins and
-the global routes of their nets is kept as ``trial_eco_pins.odb`` for diagnosis. The stage fails on any overflow, on negative setup slack at a
-port group, or when fewer than 850 horizontal tracks are free at the cut in the base. With
-``TRIAL_STAGE=cts`` it starts from the tree's database and routes the base globally first, in the
-same session, without the repair of the global route stage.
+``flow/pins/eco.txt`` with the same placement code as the floorplan, moves the moved ports' buffers
+and the cells of their chains beside the old pins with them as the ECO stage does, routes the
+changed nets in an incremental session, reads the constraints with the ECO budgets and times the
+port groups at SS and FF on global-route parasitics. It then repairs as the ECO may and counts the
+cells added, resized or moved, the port buffers included. The stage's database is not written back.
+The database with the ECO pins and the global routes of their nets is kept as ``trial_eco_pins.odb``
+for diagnosis. The stage fails on any overflow, on negative setup slack at a port group, or when
+fewer than 850 horizontal tracks are free at the cut in the base. With ``TRIAL_STAGE=cts`` it starts
+from the tree's database and routes the base globally first, in the same session, without the repair
+of the global route stage.
 
 
 ECO revision
