@@ -781,9 +781,11 @@ route stage's own extraction before the first round.
 Setup repair on incremental global routes can stop on a net whose route reaches only one of its
 pins (RSZ-0074), which ended the first pass's repair after 78 rounds. The round then marks that net
 ``dont_touch`` and repairs again, up to five times. The detailed route can stop with DRT-1231 (a
-pin without an access point) on a net that was not touched. The route is then tried again from
-the same database in a new session, with that net's wires removed too, at most three times in all
-(``FIX_ROUTE_ATTEMPTS``). A second route in the session of a stopped one never recovered: on
+pin without an access point) on a net that was not touched. Each route session therefore computes
+the access points of every pin first (``pin_access``), since round 1 of 6bf6180 stopped twice on
+DRT-1231 at SE pins of scan flops that the round had not touched. After a stop the route is tried
+again from the same database in a new session, with that net's wires removed too, at most three
+times in all (``FIX_ROUTE_ATTEMPTS``). A second route in the session of a stopped one never recovered: on
 511f192, with every signal net routed again on its guides, it stalled at 2,587 violations, and on
 02a544f, with only the named net routed again, at 2,060, which the next round's route kept.
 

@@ -23,6 +23,11 @@ puts "fix route: [llength $names] nets lose their wires first"
 
 set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Access points are computed again for every pin, because the router rips up routed nets whose
+# pins it has none for: round 1 of 6bf6180 stopped twice on DRT-1231, at SE pins of scan flops
+# that the round had not touched.
+pin_access
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $::env(FIX_ROUTE_REPORT) -verbose 1}]
 set output [utl::teeStringEnd]
