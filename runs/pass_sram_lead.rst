@@ -113,3 +113,19 @@ lead at FF, against 62.7 ps or more on the tree stage. Every SRAM input still me
 16.1 ps at least (lane 2, bank 2). Lead less slack is 32.8 to 47.1 ps at the second-row SRAMs (the
 scrub SRAM the most) and at most 11.7 ps in the north row, so the revised 55 ps keeps 7.9 ps over
 the largest need.
+
+Round 1's route stopped on DRT-1231 in its first session, and the retry, a new session from the
+same database with that net's wires removed, stopped on another pin of the same kind::
+
+   fix route: stopped on DRT-1231 at g_lane\[1\].in_data\[140\]_reg/SE, net net7105
+   fix rounds: 1, attempt 1 stopped on DRT-1231
+   fix route: 1 nets lose their wires first
+   fix route: stopped on DRT-1231 at g_lane\[1\].u_bank.entry_data\[279\]_reg/SE, net net7262
+   fix rounds: 1, attempt 2 stopped on DRT-1231
+   fix route: 2 nets lose their wires first
+
+Both pins are SE pins of scan flops in lane 1 that the round had not touched, on ``scan_en``
+distribution nets. The third and last attempt was running when this record was written. Each
+route session now computes the access points of every pin before it routes (``pin_access``), since
+the router rips up routed nets beside the changes and needs access points for all their pins; that
+has not yet run.
