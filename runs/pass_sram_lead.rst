@@ -129,3 +129,11 @@ distribution nets. The third and last attempt was running when this record was w
 route session now computes the access points of every pin before it routes (``pin_access``), since
 the router rips up routed nets beside the changes and needs access points for all their pins; that
 has not yet run.
+
+The third attempt, with both nets' wires removed, routed round 1 to the end in a session of its
+own with 0 violations, and its extraction had no open net. Round 2 then read::
+
+   fix: setup -11.2 ps, hold -0.2 ps, 8 slew and 0 capacitance violations
+   fix: round 2, 17 new or resized cells, 8 removed, 404 nets to route again
+
+Round 2's route was running when this record was written.
