@@ -416,11 +416,11 @@ figures are blank where the run stopped before that stage.
      - *Pass with the wide trunk rule*
    * - pass with the revised SRAM lead (tree from that pass's placement)
      - 6bf6180 (tree to route), 27b0c55 (fix)
-     - fix round 1 (running at the record)
-     - +0.7 (global route, ECO budgets); -50.7 on the extracted route
+     - fix round 2 (running at the record)
+     - -50.7 on the extracted route, -11.2 after fix round 1 (ECO budgets)
      - 0
-     - +4.8 (global route); -8.9 on the extracted route
+     - -8.9 on the extracted route, -0.2 after fix round 1
      - 0
-     - 0
+     - 0 after fix round 1
      -
      - *Pass with the revised SRAM lead*
