@@ -18,22 +18,25 @@ export TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export TRUNK_SPACING = 40
 export TRUNK_NDR_LAYERS = M6:M7
 # a register further than this from its leaf buffer, in um, moves to a nearer leaf of its group
-export CLOCK_LEAF_REACH = 40
+export CLOCK_LEAF_REACH = 30
 # balance pads ahead of a lane tree or a clock gate, each expected to take CLOCK_PAD_DELAY ps at SS
 export CLOCK_PAD_BUFFER = BUFx4f_ASAP7_75t_L
 export CLOCK_PAD_DELAY = 14
 export CLOCK_BALANCE_ROUNDS = 3
+# a leaf whose earliest port register is more than this many ps before the register mean at SS is padded
+export PORT_LEAF_EARLY = 15
 # SRAM branches: lead at least SRAM_LEAD_MIN at FF and at most SRAM_LEAD_MAX at SS, in ps; the
 # branch node is chosen for SRAM_LEAD_TARGET at FF, since the lead at SS is about 1.75 times that
 # transport buffers at most SRAM_TRANSPORT_SPACING um apart, expected to take SRAM_TRANSPORT_DELAY
 # ps a stage at FF; delay buffers expected to take SRAM_DELAY_SLOW at SS and SRAM_DELAY_FAST at FF
-# From the tree stage to the extracted route of 02a544f the range of leads moved by 1.1 ps at FF
-# and 4.2 ps at SS, and the SRAMs spread over 22 ps, so the minimum sits 5 ps above the plan's
-# 55 ps and the target leaves room below 160 ps at SS.
-export SRAM_LEAD_MIN = 60
+# From the tree stage to the extracted route of 6bf6180 single leads moved by -11.7 to +9.9 ps at
+# FF and by up to +14.5 ps at SS, where transport nets on the wide rule took routes of twice their
+# length around the M6 and M7 straps. The minimum sits 10 ps above the plan's 55 ps, and the
+# target leaves about 15 ps below 160 ps at SS.
+export SRAM_LEAD_MIN = 65
 export SRAM_LEAD_MAX = 160
 export SRAM_LEAD_MARGIN = 5
-export SRAM_LEAD_TARGET = 70
+export SRAM_LEAD_TARGET = 72
 export SRAM_TRANSPORT_BUFFER = BUFx16f_ASAP7_75t_L
 export SRAM_TRANSPORT_SPACING = 40
 export SRAM_TRANSPORT_DELAY = 18

@@ -259,8 +259,9 @@ unset_dont_use [get_lib_cells */BUF*_ASAP7_75t_SL]
 
 # stragglers
 # The builder's sink clusters can keep a register far from its leaf buffer. One leaf of the stock
-# tree drove a register 86 um to the west, at 176 ps of slew at TT. Such a register moves to the
-# nearest leaf buffer of its own group.
+# tree drove a register 86 um to the west, at 176 ps of slew at TT, and on 6bf6180 a scrub register
+# 41 um south of its leaf took a 141 um route at 106 ps. Such a register moves to the nearest leaf
+# buffer of its own group.
 set reach [expr {$::env(CLOCK_LEAF_REACH) * $dbu}]
 set moved 0
 foreach group [array names group_registers] {
@@ -367,6 +368,53 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   }
   puts [format "cts: balance round %d, target %.1f ps at %s, %d groups padded" $round $target $slow $changed]
   if {!$changed} break
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# early port leaves
+# Balance works on group means, while a port register's offset from the register mean is set by
+# its leaf. A leaf buffer whose port registers come out more than PORT_LEAF_EARLY ps before the
+# register mean at SS gets pads ahead of it, which bring their mean to the register mean. On the extracted route of 6bf6180 the
+# scrub port register scrub_data[238]_reg was 30.0 ps early at SS, 24.2 ps at the tree stage.
+set mean_now [mean_clock_arrival core_clk $slow]
+set port_leaves {}
+foreach group [array names group_registers] {
+  foreach inst $group_registers($group) {
+    if {![dict exists $port_registers [string map {\\ ""} [$inst getName]]]} continue
+    dict lappend port_leaves [[$inst findITerm CLK] getNet] [get_pins "[$inst getName]/CLK"]
+  }
+}
+set leaf_pads 0
+dict for {net pins} $port_leaves {
+  set times [lmap pin $pins {rising_arrival $pin core_clk $slow}]
+  set early [expr {$mean_now - [tcl::mathfunc::min {*}$times]}]
+  set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set count [expr {round(($mean_now - $leaf_mean) / $::env(CLOCK_PAD_DELAY))}]
+  if {$early <= $::env(PORT_LEAF_EARLY) || $count < 1} continue
+  set leaf [[$net getFirstOutput] getInst]
+  set input [$leaf findITerm A]
+  if {$input eq "NULL"} {
+    puts [format "cts: leaf %s, %.1f ps early at %s, is driven by %s and keeps no pad" \
+      [$net getName] $early $slow [$leaf getName]]
+    continue
+  }
+  set source [$input getNet]
+  lassign [pin_centre $input] x y
+  set name clkbuf_pad_[string map {\\ "" . _ \[ _ \] _} [$net getName]]
+  $input disconnect
+  for {set k 0} {$k < $count} {incr k} {
+    set buffer [new_buffer $pad_master ${name}_$k $x $y $source]
+    set source [[$buffer findITerm Y] getNet]
+  }
+  $input connect $source
+  puts [format "cts: leaf %s, %d port registers up to %.1f ps early at %s, %d pads" \
+    [$net getName] [llength $pins] $early $slow $count]
+  incr leaf_pads $count
+}
+puts "cts: $leaf_pads pads ahead of early port leaves"
+if {$leaf_pads} {
+  detailed_placement
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 }

@@ -17,6 +17,7 @@ groute: $(BUILD_DIR)/groute.odb
 $(BUILD_DIR)/groute.odb $(BUILD_DIR)/groute.segments &: $(BUILD_DIR)/cts.odb \
 		$(call hashed,flow/groute.tcl flow/overflow.tcl flow/cut.tcl $(BACKEND_SCRIPTS))
 	$(call stage,$(OPENROAD) flow/groute.tcl,groute)
+	-STAGE=groute $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_groute.log 2>&1
 
 route: $(BUILD_DIR)/route.odb
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/groute.odb $(call hashed,flow/droute.tcl $(BACKEND_SCRIPTS))

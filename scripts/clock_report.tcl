@@ -4,6 +4,9 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "cts"}]
 # the typical corner is read as well, for the clock slew limit
 set corners [concat $::env(TIMING_CORNERS) TT]
 open_corners $stage $corners
+if {$stage eq "groute"} {
+  read_global_route_segments $build/groute.segments
+}
 set_parasitics
 clock_wires
 set clock_tree_built 1
