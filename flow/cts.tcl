@@ -399,15 +399,15 @@ dict for {net pins} $port_leaves {
       [$net getName] $early $slow [$leaf getName]]
     continue
   }
-  set source [$input getNet]
+  set feed [$input getNet]
   lassign [pin_centre $input] x y
   set name clkbuf_pad_[string map {\\ "" . _ \[ _ \] _} [$net getName]]
   $input disconnect
   for {set k 0} {$k < $count} {incr k} {
-    set buffer [new_buffer $pad_master ${name}_$k $x $y $source]
-    set source [[$buffer findITerm Y] getNet]
+    set buffer [new_buffer $pad_master ${name}_$k $x $y $feed]
+    set feed [[$buffer findITerm Y] getNet]
   }
-  $input connect $source
+  $input connect $feed
   puts [format "cts: leaf %s, %d port registers up to %.1f ps early at %s, %d pads" \
     [$net getName] [llength $pins] $early $slow $count]
   incr leaf_pads $count
