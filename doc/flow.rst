@@ -605,8 +605,8 @@ each of them goes to the nearest tap.
    * - SRAM branches
      - from trunk nodes, see below
 
-The trunk and the SRAM transport nets take a non-default rule on M6 and M7 of 0.16 um width (five
-times the minimum) and 0.096 um spacing (three times the minimum). The technology LEF's width table
+The trunk takes a non-default rule on M6 and M7 of 0.16 um width (five times the minimum) and
+0.096 um spacing (three times the minimum). The technology LEF's width table
 allows 0.032, 0.16, 0.288, 0.416 and 0.544 um on these layers, and the kit's rules M6.W.3 and M7.W.3
 forbid a width of an even multiple of the minimum. The double width of the earlier passes gave 77
 such markers in sign-off's DRC. The LEF's spacing table asks 0.072 um beside a wire wider than the
@@ -637,8 +637,16 @@ registers sit behind their clock gates and are balanced with them.
 The builder's sink clusters can leave a register far from its leaf buffer. In the stock tree of
 *First full pass from a clean checkout*, one leaf buffer at (145, 98) um drove fifteen scrub
 registers beside it and ``g_lane[0].u_bank.read_address[10]_reg`` 86 um to the west, at 176 ps of
-clock slew at TT and 181 ps at SS. A register more than 40 um from its leaf buffer
-(``CLOCK_LEAF_REACH``) is moved to the nearest leaf buffer of its own group.
+clock slew at TT and 181 ps at SS. On 6bf6180 a scrub register 41 um south of its leaf buffer
+took a 141 um route around the crowded channel east of the scrub SRAM, at 106.3 ps of slew at TT.
+A register more than 30 um from its leaf buffer (``CLOCK_LEAF_REACH``) is moved to the nearest
+leaf buffer of its own group.
+
+Balance works on group means, while a port register's offset from the register mean is set by its
+leaf. On the extracted route of 6bf6180, ``scrub_data[238]_reg`` came out 30.0 ps before the mean
+at SS (24.2 ps on the tree stage). A leaf whose earliest port register is more than 15 ps early at
+SS (``PORT_LEAF_EARLY``) gets pads ahead of its buffer, as many as bring the mean of its port
+registers to the register mean.
 
 The ring tree is a small tree at the west edge. The register tree is built with the SRAM clock
 pins disconnected, because the tree builder would otherwise balance them with the registers.
@@ -657,8 +665,8 @@ over the mean register arrival must lie in a window:
      - Value
      - Reason
    * - Lead at FF, at least
-     - 78 ps
-     - SRAM hold of 55 ps with 10 ps uncertainty, with a margin
+     - 55 ps
+     - The plan's figure, from the SRAMs' measured FF hold need of at most 47.1 ps
    * - Lead at SS, at most
      - 160 ps
      - The read data must not reach the assembly registers before their hold time. The SRAM's
@@ -670,14 +678,19 @@ SRAM pin, followed by ``BUFx12f`` RVT delay buffers beside the pin. Wire delay b
 between corners, while the RVT buffers slow down from FF to SS more than the LVT register tree,
 so delay buffers add lead at SS while taking little of it at FF.
 
-The lead at SS comes out about 1.75 times the lead at FF, so the FF lead must lie between 78 and
-about 91 ps. The script tries, for each SRAM, the three trunk nodes from which its FF lead is
-expected to come closest to 84 ps (``SRAM_LEAD_TARGET``), measures them and keeps the closest that
-is not under the minimum. The earliest node, which the branches of the stock tree took, needed up
-to ten delay buffers on the trunk. The script then adds delay buffers until the SS lead is inside
-the window, as long as the FF lead keeps its minimum, and corrects by one buffer where the estimate
-was off. Arrivals are taken after legalization on placement parasitics. The clock report
-(``scripts/clock_report.tcl``) measures the result again.
+The lead at SS comes out about 1.75 times the lead at FF. The tree stage aims at 70 ps at FF
+(``SRAM_LEAD_TARGET``) and keeps at least 60 ps (``SRAM_LEAD_MIN``), 5 ps above the plan's figure,
+because routing moves single leads. The transport nets keep the default rule on M6 and M7. On the
+trunk's wide rule, lane 2's transport nets of 6bf6180 took global and detailed routes of twice
+their length, and the leads moved by -11.7 to +9.9 ps at FF and by up to +14.5 ps at SS from the
+tree stage to the extracted route. The script tries, for each SRAM,
+the three trunk nodes from which its FF lead is expected to come closest to the target, measures
+them and keeps the closest that is not under the minimum. The earliest node, which the branches of
+the stock tree took, needed up to ten delay buffers on the trunk. The script then adds delay
+buffers until the SS lead is inside the window, as long as the FF lead keeps its minimum, and
+corrects by one buffer where the estimate was off. Arrivals are taken after legalization on
+placement parasitics. The clock report (``scripts/clock_report.tcl``) measures the result again
+after the tree, after global routing and on the extracted routes.
 
 SRAM read data delay
 --------------------

@@ -29,14 +29,11 @@ export PORT_LEAF_EARLY = 15
 # branch node is chosen for SRAM_LEAD_TARGET at FF, since the lead at SS is about 1.75 times that
 # transport buffers at most SRAM_TRANSPORT_SPACING um apart, expected to take SRAM_TRANSPORT_DELAY
 # ps a stage at FF; delay buffers expected to take SRAM_DELAY_SLOW at SS and SRAM_DELAY_FAST at FF
-# From the tree stage to the extracted route of 6bf6180 single leads moved by -11.7 to +9.9 ps at
-# FF and by up to +14.5 ps at SS, where transport nets on the wide rule took routes of twice their
-# length around the M6 and M7 straps. The minimum sits 10 ps above the plan's 55 ps, and the
-# target leaves about 15 ps below 160 ps at SS.
-export SRAM_LEAD_MIN = 65
+# The minimum sits 5 ps above the plan's 55 ps, and the target leaves room below 160 ps at SS.
+export SRAM_LEAD_MIN = 60
 export SRAM_LEAD_MAX = 160
 export SRAM_LEAD_MARGIN = 5
-export SRAM_LEAD_TARGET = 72
+export SRAM_LEAD_TARGET = 70
 export SRAM_TRANSPORT_BUFFER = BUFx16f_ASAP7_75t_L
 export SRAM_TRANSPORT_SPACING = 40
 export SRAM_TRANSPORT_DELAY = 18
