@@ -33,10 +33,18 @@ set failed [catch {detailed_route -output_drc $::env(FIX_ROUTE_REPORT) -verbose 
 set output [utl::teeStringEnd]
 
 # A pin without an access point (DRT-1231) stops the router, also on a net that was not touched.
-# Its net is named for the next attempt, which starts from the same database in a new session,
-# because a second route in the session of a stopped one stayed at 2,060 violations on 02a544f.
+# The signal nets of its cell and of the cells beside it are named for the next attempt, which
+# starts from the same database in a new session, because a second route in the session of a
+# stopped one stayed at 2,060 violations on 02a544f. Round 1 of 6bf6180 stopped three times on
+# single SE and D pins when only the pin's own net was named.
 if {$failed} {
-  if {[regexp {DRT-1231\] Pin (\S+) does not} $output -> name]} {
+  set names [regexp -all -inline {DRT-1231\] Pin (\S+) does not} $output]
+  if {![llength $names]} {
+    error "fix route: detailed route failed, see the log"
+  }
+  set nets [dict create]
+  set near [expr {round($::env(FIX_REROUTE_RADIUS) * [$block getDbUnitsPerMicron])}]
+  foreach {line name} $names {
     # the database keeps the escapes of the printed name, the timer does not
     set pin [$block findITerm $name]
     if {$pin eq "NULL"} {
@@ -45,13 +53,31 @@ if {$failed} {
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
       error "fix route: no net found for pin $name"
     }
-    set out [open $::env(FIX_ROUTE_NETS) a]
-    puts $out [[$pin getNet] getName]
-    close $out
-    puts "fix route: stopped on DRT-1231 at $name, net [[$pin getNet] getName]"
-    exit 3
+    dict set nets [[$pin getNet] getName] 1
+    set box [[$pin getInst] getBBox]
+    set x0 [expr {[$box xMin] - $near}]
+    set y0 [expr {[$box yMin] - $near}]
+    set x1 [expr {[$box xMax] + $near}]
+    set y1 [expr {[$box yMax] + $near}]
+    foreach cell [$block getInsts] {
+      set other [$cell getBBox]
+      if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+      if {[[$cell getMaster] isBlock]} continue
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        dict set nets [$net getName] 1
+      }
+    }
+    puts "fix route: stopped on DRT-1231 at $name"
   }
-  error "fix route: detailed route failed, see the log"
+  set out [open $::env(FIX_ROUTE_NETS) a]
+  foreach name [dict keys $nets] {
+    puts $out $name
+  }
+  close $out
+  puts "fix route: [dict size $nets] nets named for the next attempt"
+  exit 3
 }
 set violations [drt::detailed_route_num_drvs]
 set out [open $reports/fix_route_result.txt w]
