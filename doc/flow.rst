@@ -605,8 +605,8 @@ each of them goes to the nearest tap.
    * - SRAM branches
      - from trunk nodes, see below
 
-The trunk takes a non-default rule on M6 and M7 of 0.16 um width (five times the minimum) and
-0.096 um spacing (three times the minimum). The technology LEF's width table
+The trunk and the SRAM transport nets take a non-default rule on M6 and M7 of 0.16 um width (five
+times the minimum) and 0.096 um spacing (three times the minimum). The technology LEF's width table
 allows 0.032, 0.16, 0.288, 0.416 and 0.544 um on these layers, and the kit's rules M6.W.3 and M7.W.3
 forbid a width of an even multiple of the minimum. The double width of the earlier passes gave 77
 such markers in sign-off's DRC. The LEF's spacing table asks 0.072 um beside a wire wider than the
@@ -680,10 +680,11 @@ so delay buffers add lead at SS while taking little of it at FF.
 
 The lead at SS comes out about 1.75 times the lead at FF. The tree stage aims at 70 ps at FF
 (``SRAM_LEAD_TARGET``) and keeps at least 60 ps (``SRAM_LEAD_MIN``), 5 ps above the plan's figure,
-because routing moves single leads. The transport nets keep the default rule on M6 and M7. On the
-trunk's wide rule, lane 2's transport nets of 6bf6180 took global and detailed routes of twice
-their length, and the leads moved by -11.7 to +9.9 ps at FF and by up to +14.5 ps at SS from the
-tree stage to the extracted route. The script tries, for each SRAM,
+because routing moves single leads. On the wide rule, lane 2's transport nets of 6bf6180 took
+global and detailed routes of twice their length, and the leads moved by -11.7 to +9.9 ps at FF
+and by up to +14.5 ps at SS from the tree stage to the extracted route. On the default rule
+(862956e) the transport nets also took M4 and M5, and the global route read leads down to 47.5 ps
+at FF, so the wide rule stays. The script tries, for each SRAM,
 the three trunk nodes from which its FF lead is expected to come closest to the target, measures
 them and keeps the closest that is not under the minimum. The earliest node, which the branches of
 the stock tree took, needed up to ten delay buffers on the trunk. The script then adds delay
