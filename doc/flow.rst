@@ -605,8 +605,8 @@ each of them goes to the nearest tap.
    * - SRAM branches
      - from trunk nodes, see below
 
-The trunk and the SRAM transport nets take a non-default rule on M6 and M7 of 0.16 um width (five
-times the minimum) and 0.096 um spacing (three times the minimum). The technology LEF's width table
+The trunk takes a non-default rule on M6 and M7 of 0.16 um width (five times the minimum) and
+0.096 um spacing (three times the minimum). The technology LEF's width table
 allows 0.032, 0.16, 0.288, 0.416 and 0.544 um on these layers, and the kit's rules M6.W.3 and M7.W.3
 forbid a width of an even multiple of the minimum. The double width of the earlier passes gave 77
 such markers in sign-off's DRC. The LEF's spacing table asks 0.072 um beside a wire wider than the
@@ -678,13 +678,14 @@ SRAM pin, followed by ``BUFx12f`` RVT delay buffers beside the pin. Wire delay b
 between corners, while the RVT buffers slow down from FF to SS more than the LVT register tree,
 so delay buffers add lead at SS while taking little of it at FF.
 
-The lead at SS comes out about 1.75 times the lead at FF. The tree stage aims at 70 ps at FF
-(``SRAM_LEAD_TARGET``) and keeps at least 60 ps (``SRAM_LEAD_MIN``), 5 ps above the plan's figure,
-because routing moves single leads. On the wide rule, lane 2's transport nets of 6bf6180 took
-global and detailed routes of twice their length, and the leads moved by -11.7 to +9.9 ps at FF
-and by up to +14.5 ps at SS from the tree stage to the extracted route. On the default rule
-(862956e) the transport nets also took M4 and M5, and the global route read leads down to 47.5 ps
-at FF, so the wide rule stays. The script tries, for each SRAM,
+The lead at SS comes out about 1.75 times the lead at FF. The tree stage aims at 76 ps at FF
+(``SRAM_LEAD_TARGET``) and keeps at least 68 ps (``SRAM_LEAD_MIN``), because routing moves single
+leads: from the tree stage to the global route of 862956e the SRAMs' mean lead fell by 5.5 ps at
+FF and the least one by 15 ps. The transport nets keep the default rule. On the trunk's wide rule
+they took global and detailed routes of twice their length on 6bf6180, and the global route of
+9f7573b, which differs from 862956e only in that rule, found 3,226 slew misses before repair
+against 635, ended 13.0 ps short of setup against 1.0 ps over, and left the SRAM leads at 37.2 to
+81.5 ps at FF. The script tries, for each SRAM,
 the three trunk nodes from which its FF lead is expected to come closest to the target, measures
 them and keeps the closest that is not under the minimum. The earliest node, which the branches of
 the stock tree took, needed up to ten delay buffers on the trunk. The script then adds delay

@@ -29,11 +29,12 @@ export PORT_LEAF_EARLY = 15
 # branch node is chosen for SRAM_LEAD_TARGET at FF, since the lead at SS is about 1.75 times that
 # transport buffers at most SRAM_TRANSPORT_SPACING um apart, expected to take SRAM_TRANSPORT_DELAY
 # ps a stage at FF; delay buffers expected to take SRAM_DELAY_SLOW at SS and SRAM_DELAY_FAST at FF
-# The minimum sits 5 ps above the plan's 55 ps, and the target leaves room below 160 ps at SS.
-export SRAM_LEAD_MIN = 60
+# From the tree stage to the global route of 862956e the SRAMs' mean lead fell by 5.5 ps at FF and
+# the least by 15 ps, so the minimum sits 13 ps above the plan's 55 ps. The SS leads fell as well.
+export SRAM_LEAD_MIN = 68
 export SRAM_LEAD_MAX = 160
 export SRAM_LEAD_MARGIN = 5
-export SRAM_LEAD_TARGET = 70
+export SRAM_LEAD_TARGET = 76
 export SRAM_TRANSPORT_BUFFER = BUFx16f_ASAP7_75t_L
 export SRAM_TRANSPORT_SPACING = 40
 export SRAM_TRANSPORT_DELAY = 18

@@ -452,9 +452,9 @@ set delay_master [[ord::get_db] findMaster $::env(SRAM_DELAY_BUFFER)]
 set spacing [expr {$::env(SRAM_TRANSPORT_SPACING) * $dbu}]
 
 # transport across first and then up or down, from the tree net's nearest pin to the SRAM pin
-# The transport nets take the trunk's wide rule. On the default rule they also took routes on M4
-# and M5, and the global route of 862956e read leads down to 47.5 ps at FF (59.5 ps on the wide
-# rule of 6bf6180).
+# The transport nets keep the default rule. On the trunk's wide rule (9f7573b) the global route
+# found 3,226 slew misses before repair against 635, ended 13.0 ps short of setup, and detoured a
+# scrub leaf to 129.1 ps of clock slew at TT.
 proc build_branch {sram tap start delays} {
   global transport_master delay_master spacing
   set pin [$sram findITerm clk]
@@ -477,7 +477,6 @@ proc build_branch {sram tap start delays} {
     }
     set buffer [new_buffer $transport_master ${name}_$k $x $y $source]
     set source [[$buffer findITerm Y] getNet]
-    $source setNonDefaultRule $::trunk_rule
     lappend made $buffer
   }
   for {set k 0} {$k < $delays} {incr k} {
