@@ -136,4 +136,26 @@ own with 0 violations, and its extraction had no open net. Round 2 then read::
    fix: setup -11.2 ps, hold -0.2 ps, 8 slew and 0 capacitance violations
    fix: round 2, 17 new or resized cells, 8 removed, 404 nets to route again
 
-Round 2's route was running when this record was written.
+That session was stopped with round 2's route. The fix stage ran again from the route stage's
+extraction with the scripts of 8e1ec96 (``pin_access`` before each route), in the same build
+folder. ``pin_access`` did not prevent the stops: round 1 stopped on the same two SE pins in its
+first two attempts and routed clean in its third, and round 2 did the same. Round 3 routed clean
+at once::
+
+   fix: before round 1
+   fix: setup -50.7 ps, hold -8.9 ps, 377 slew and 0 capacitance violations
+   fix: round 1, 562 new or resized cells, 272 removed, 8738 nets to route again
+   fix: before round 2
+   fix: setup -11.2 ps, hold -0.2 ps, 8 slew and 0 capacitance violations
+   fix: round 2, 17 new or resized cells, 8 removed, 404 nets to route again
+   fix: before round 3
+   fix: setup -5.9 ps, hold 2.0 ps, 0 slew and 0 capacitance violations
+   fix: round 3, 6 new or resized cells, 6 removed, 147 nets to route again
+   fix: before round 4
+   fix: setup -2.8 ps, hold 2.0 ps, 0 slew and 0 capacitance violations
+   fix rounds: NOT CLEAN, {'rounds': 3, 'cells_changed': 585, 'timing_misses_left': 1,
+     'violations': 0, 'all_nets_routed': 1, 'open_nets': 0}
+
+The flow's figures count the ECO port budgets, 100 ps tighter than sign-off's. The finish stage
+and the GDS followed. Each route of the stage now names every DRT-1231 pin of its log with the
+signal nets of the cells around it (970f2f9), which has not yet run on a pass.

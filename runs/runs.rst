@@ -415,12 +415,42 @@ figures are blank where the run stopped before that stage.
      -
      - *Pass with the wide trunk rule*
    * - pass with the revised SRAM lead (tree from that pass's placement)
-     - 6bf6180 (tree to route), 27b0c55 (fix)
-     - fix round 2 (running at the record)
-     - -50.7 on the extracted route, -11.2 after fix round 1 (ECO budgets)
+     - 6bf6180 (tree to route), 8e1ec96 (fix)
+     - GDS
+     - -50.7 on the extracted route, -2.8 after fix round 3 (ECO budgets)
+     -
+     - -8.9 on the extracted route, +2.0 after fix round 3
      - 0
-     - -8.9 on the extracted route, -0.2 after fix round 1
-     - 0
-     - 0 after fix round 1
+     - 0 router violations after fix round 3
      -
      - *Pass with the revised SRAM lead*
+   * - trial ECO on that pass's global route, port chains moved with their pins
+     - 8e1ec96
+     - global route with the ECO pins, stopped in repair
+     - -1,392.4 (scrub port, SS, ECO budgets, before repair)
+     -
+     - +0.1 (``ret1_ready``, FF, before repair)
+     - 5 gcells with the ECO pins
+     -
+     -
+     - *Trial ECO with the port chains moved along*
+   * - tree with early port leaves padded, transport nets on the default rule
+     - 862956e
+     - global route
+     - +1.0
+     -
+     - +4.6
+     - 0
+     -
+     - 34,700 with SRAMs, 55%
+     - *Tree with early port leaves padded*
+   * - the same with the transport nets on the wide rule
+     - 9f7573b
+     - global route
+     - -13.0
+     - -606.1
+     - +3.7
+     - 0
+     -
+     - 34,909 with SRAMs, 55%
+     - *Tree with early port leaves padded*
