@@ -151,10 +151,13 @@ proc stages {from to} {
 set trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
 set trunk_spacing [expr {$::env(TRUNK_SPACING) * $dbu}]
 # Five times the minimum width (0.16 um) is the narrowest wide width in the layers' width table,
-# and the kit's rules M6.W.3 and M7.W.3 forbid an even multiple such as double width. The spacing
-# of three minimums covers the 0.072 um that the spacing table asks beside a wide wire.
+# and the kit's rules M6.W.3 and M7.W.3 forbid an even multiple such as double width. The router
+# keeps the rule's spacing from a minimum-width wire on the trunk's centre line, so a signal two
+# tracks away came 0.032 um from the wide wire's edge, where the spacing table asks 0.072 um (242
+# such errors at sign-off of 6bf6180's final database with a spacing of three minimums). Five
+# minimums keep every signal three tracks away, 0.096 um from the edge.
 create_ndr -name clock_trunk -width [list $::env(TRUNK_NDR_LAYERS) *5] \
-  -spacing [list $::env(TRUNK_NDR_LAYERS) *3]
+  -spacing [list $::env(TRUNK_NDR_LAYERS) *5]
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nodes {}
 
