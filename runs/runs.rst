@@ -424,6 +424,16 @@ figures are blank where the run stopped before that stage.
      - 0 router violations after fix round 3
      -
      - *Pass with the revised SRAM lead*
+   * - sign-off of that pass (without ``--record``)
+     - 6bf6180, 8e1ec96 (fix)
+     - sign-off, ``SIGNOFF FAIL``
+     - -2.83
+     - -2.83
+     - +2.0
+     -
+     - 242 routing errors beside the trunk rule; DRC clean of judged classes
+     - 14,526 standard cells
+     - *Sign-off of the pass with the revised SRAM lead*
    * - trial ECO on that pass's global route, port chains moved with their pins
      - 8e1ec96
      - global route with the ECO pins, stopped in repair
