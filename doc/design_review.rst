@@ -114,7 +114,9 @@ In the last column, "pending" means that the test or run has not been made.
        ``ret1`` and the scrub port.
      - failed on the unrepaired tree of 847417f: no overflow and 5,678 tracks free at the cut, but
        -117 ps on ``ret1``, -150 ps on ``ret1_ready`` and -83 ps on ``ret0`` at SS (*Trial ECO on
-       the tree of 847417f*)
+       the tree of 847417f*). Failed on the global route of 6bf6180 before repair: -1,332.8 ps on
+       ``ret1`` and -1,392.4 ps on the scrub port, with 3,977 tracks free at the cut but none in
+       the pin band between the spans (*Trial ECO with the port chains moved along*)
    * - R8
      - The SRAM clock advance covered the SRAM hold only at SS. The typical-only SRAM view holds
        55 ps derated plus 10 ps uncertainty at all corners, while a 60 ps advance at SS shrinks to
@@ -131,8 +133,10 @@ In the last column, "pending" means that the test or run has not been made.
      - partly met at 847417f: 11 SRAMs lead by 79 to 110 ps at FF, lane 3's banks 0 and 1 by 67
        and 60 ps, and their inputs' hold rests on repair (*First clock trees and a global route*).
        At 02a544f (route stage, extracted) every SRAM leads by 78.3 to 100.7 ps at FF with FF hold
-       slack of at least 50.2 ps at its inputs, and by up to 164.1 ps at SS; the revised window
-       has not yet run (*Pass with the wide trunk rule*)
+       slack of at least 50.2 ps at its inputs, and by up to 164.1 ps at SS (*Pass with the wide
+       trunk rule*). Met on the final database of 8e1ec96: 55.0 to 86.6 ps at FF, 99.5 to 149.5 ps
+       at SS, and FF hold met at every SRAM input in sign-off (*Sign-off of the pass with the
+       revised SRAM lead*)
    * - R9
      - ``scrub_valid`` was driven through a comparator to the pin. Snoop register, 23-bit compare
        and AND with the valid, then the pin, about 364 ps at SS. That fits the 520 ps that a 450 ps
