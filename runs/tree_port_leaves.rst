@@ -78,5 +78,21 @@ by 5.5 ps.
 
 The wide rule was tried again (9f7573b) because the default rule's leads were low, before this
 comparison was read. f1bf662 returns to the default rule and moves the lead window up to a
-minimum of 68 ps and a target of 76 ps at FF on the tree stage. Its global route had not finished
-when this was written.
+minimum of 68 ps and a target of 76 ps at FF on the tree stage. Its run was stopped in the first
+pass of its global route when sign-off of 8e1ec96 found spacing errors beside the trunk rule
+(*Sign-off of the pass with the revised SRAM lead*), and b53e574 widened the rule's spacing to
+five minimums. The tree stage of b53e574 gave the same SRAM branches as that of f1bf662:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - SRAM lead on the tree stage of b53e574 (ps)
+   * - FF
+     - 66.5 to 88.0; lane 3's bank 2 under the 68 ps minimum, with no trunk node that gives more
+   * - SS
+     - 116.0 to 151.6
+
+Its global route's first pass took over 34 rounds of congestion repair, against 20 and 19 in the
+two runs above, and had not ended when this was written. The wider spacing takes seven M6 or M7
+tracks for each trunk wire where five were taken before.
