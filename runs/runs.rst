@@ -464,3 +464,13 @@ figures are blank where the run stopped before that stage.
      -
      - 34,909 with SRAMs, 55%
      - *Tree with early port leaves padded*
+   * - SRAM aim 76 ps, transport nets on the default rule, trunk spacing five and four minimums
+     - b53e574, 379a0ad
+     - global route first pass, stopped after 58 and 39 rounds
+     -
+     -
+     -
+     - not converged
+     -
+     -
+     - *Tree with early port leaves padded*

@@ -93,6 +93,12 @@ five minimums. The tree stage of b53e574 gave the same SRAM branches as that of 
    * - SS
      - 116.0 to 151.6
 
-Its global route's first pass took over 34 rounds of congestion repair, against 20 and 19 in the
-two runs above, and had not ended when this was written. The wider spacing takes seven M6 or M7
-tracks for each trunk wire where five were taken before.
+Its global route's first pass was stopped after 58 rounds of congestion repair, against 20 and
+19 in the two runs above, at about 2.3 minutes a round. The wider spacing takes about seven M6 or
+M7 tracks for each trunk wire where five were taken before. A spacing of four minimums keeps the
+same three tracks between a signal and the trunk's centre line in the detailed router and takes
+one track less in the global route. A run of it from the same placement (379a0ad, on the branch
+``trunk-spacing-four``) gave the same SRAM branches on its tree stage and was stopped after 39
+rounds of congestion repair, also without converging. Neither run reached repair or the clock
+report. Whether the wider trunk rule or the higher SRAM aim of f1bf662 slows the global route has
+not been separated: the congestion map of either run was not read.
