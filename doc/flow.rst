@@ -605,17 +605,17 @@ each of them goes to the nearest tap.
    * - SRAM branches
      - from trunk nodes, see below
 
-The trunk takes a non-default rule on M6 and M7 of 0.16 um width and 0.16 um spacing (five times
-the minimum each). The technology LEF's width table allows 0.032, 0.16, 0.288, 0.416 and 0.544 um
-on these layers, and the kit's rules M6.W.3 and M7.W.3 forbid a width of an even multiple of the
-minimum. The double width of the earlier passes gave 77 such markers in sign-off's DRC. The LEF's
-spacing table asks 0.072 um beside a wire wider than the minimum. Sign-off found 242 spacing
-errors on M6 and M7 beside wires of this rule on the final database of 6bf6180, with a spacing of
-three minimums (0.096 um), 180 of them beside SRAM transport nets. In the error read
-(``clknet_trunk_4`` beside ``net28176`` at 168.5, 43.7 um) the signal wire lay two tracks from the
-trunk's centre line and 0.032 um from its edge, which is the rule's spacing kept from a
-minimum-width wire on that line. With five minimums a signal stays three tracks away, 0.096 um
-from the edge. Global routing keeps every clock net that drives no register on M6 and M7 (``MIN_CLOCK_ROUTING_LAYER``). The router applies its clock layer range only
+The trunk takes a non-default rule on M6 and M7 of the minimum width (0.032 um) at double
+spacing (0.064 um). The earlier passes used wider wires and met two kit rules. The kit's rules
+M6.W.3 and M7.W.3 forbid a width of an even multiple of the minimum, and the double width gave 77
+such markers in sign-off's DRC. The technology LEF's width table then allows 0.16 um, but its
+spacing table asks 0.072 um beside any wire wider than the minimum, and the router kept the rule's
+spacing from a minimum-width wire on the trunk's centre line. Sign-off found 242 spacing errors on
+M6 and M7 beside such wires on the final database of 6bf6180 (``clknet_trunk_4`` beside
+``net28176`` at 168.5, 43.7 um: the signal wire two tracks from the centre line, 0.032 um from the
+edge). With five minimums of spacing the first global route did not converge (b53e574). At 40 um
+between repeaters a minimum-width M6 wire (about 12 ohm/um, 0.18 fF/um) adds about 2 ps to a
+stage, so the wide wire bought nothing that the trunk needs. Global routing keeps every clock net that drives no register on M6 and M7 (``MIN_CLOCK_ROUTING_LAYER``). The router applies its clock layer range only
 to such nets, so the leaf nets are routed on M2 to M7 like signals. The tree is estimated with M5
 resistance and capacitance (``set_wire_rc -clock -layer M5``), since the platform's default clock
 wire (51 ohm/um) is more than twice M5's and the leaf nets run on the lower layers.

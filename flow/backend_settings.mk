@@ -12,8 +12,7 @@ export CLOCK_WIRE_LAYER = M5
 export MIN_CLOCK_ROUTING_LAYER = M6
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-# trunk repeaters, at most TRUNK_SPACING um apart, on wires of five times the minimum width and
-# three times its spacing
+# trunk repeaters, at most TRUNK_SPACING um apart, on minimum-width wires at double spacing
 export TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export TRUNK_SPACING = 40
 export TRUNK_NDR_LAYERS = M6:M7

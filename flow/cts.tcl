@@ -150,14 +150,13 @@ proc stages {from to} {
 # centre column's runs keep that count over their short distance
 set trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
 set trunk_spacing [expr {$::env(TRUNK_SPACING) * $dbu}]
-# Five times the minimum width (0.16 um) is the narrowest wide width in the layers' width table,
-# and the kit's rules M6.W.3 and M7.W.3 forbid an even multiple such as double width. The router
-# keeps the rule's spacing from a minimum-width wire on the trunk's centre line, so a signal two
-# tracks away came 0.032 um from the wide wire's edge, where the spacing table asks 0.072 um (242
-# such errors at sign-off of 6bf6180's final database with a spacing of three minimums). Five
-# minimums keep every signal three tracks away, 0.096 um from the edge.
-create_ndr -name clock_trunk -width [list $::env(TRUNK_NDR_LAYERS) *5] \
-  -spacing [list $::env(TRUNK_NDR_LAYERS) *5]
+# The trunk keeps the minimum width with double spacing. Wider wires met two kit rules: M6.W.3
+# and M7.W.3 forbid an even multiple of the minimum width, and beside a 0.16 um wire the router
+# kept the rule's spacing from the centre line, 0.032 um from the edge where the spacing table asks
+# 0.072 um (242 errors at sign-off of 6bf6180's final database). At 40 um between repeaters the
+# minimum-width wire adds about 2 ps at SS.
+create_ndr -name clock_trunk -width [list $::env(TRUNK_NDR_LAYERS) *1] \
+  -spacing [list $::env(TRUNK_NDR_LAYERS) *2]
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nodes {}
 
