@@ -474,3 +474,23 @@ figures are blank where the run stopped before that stage.
      -
      -
      - *Tree with early port leaves padded*
+   * - trunk on minimum-width wires at double spacing, SRAM aim 76 ps
+     - 552ea7c
+     - global route
+     - -7.6
+     - -247.2
+     - +0.2
+     - 0
+     -
+     -
+     - *Tree with the trunk on minimum-width wires*
+   * - the same with the SRAM aim of 862956e (70 ps)
+     - 5e3e38f (branch ``sram-aim-seventy``)
+     - global route
+     - +0.4
+     - 0
+     - +5.0
+     - 0
+     -
+     -
+     - *Tree with the trunk on minimum-width wires*
