@@ -27,13 +27,15 @@ def facts(path):
 
 def route(build, reports, source, nets, attempts, label):
     """Routes source into fix_round.odb with the named nets' wires destroyed first. A stop on
-    DRT-1231 adds that pin's net to the list, and the next attempt starts again from source."""
+    DRT-1231 adds that pin's net to the list, and the next attempt starts again from source, with
+    every signal net routed again from its guides."""
     net_file = reports / f"fix_route_nets_{label}.txt"
     net_file.write_text("".join(f"{name}\n" for name in nets))
     for attempt in range(1, attempts + 1):
         status = run("flow/fix_route.tcl", FIX_ROUTE_IN=str(source),
                      FIX_ROUTE_OUT=str(build / "fix_round.odb"), FIX_ROUTE_NETS=str(net_file),
-                     FIX_ROUTE_REPORT=str(reports / f"fix_drc_{label}.rpt"))
+                     FIX_ROUTE_REPORT=str(reports / f"fix_drc_{label}.rpt"),
+                     FIX_ROUTE_ALL="1" if attempt > 1 else "0")
         if status == 0:
             return facts(reports / "fix_route_result.txt")["violations"]
         if status != 3:

@@ -21,6 +21,23 @@ foreach name $names {
 }
 puts "fix route: [llength $names] nets lose their wires first"
 
+# The stops move from pin to pin: round 1 of 552ea7c stopped three times, on pins of three other
+# nets each time, although every pin had a preferred access point after pin_access. With no
+# signal wire left, the route starts as the detailed route stage does, which has never stopped so.
+# The clock nets keep their wires.
+if {$::env(FIX_ROUTE_ALL)} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  puts "fix route: every signal net routed again from its guides, $count lose their wires"
+}
+
 set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
