@@ -494,3 +494,23 @@ figures are blank where the run stopped before that stage.
      -
      -
      - *Tree with the trunk on minimum-width wires*
+   * - pass of 552ea7c, detailed route and fix stage
+     - 552ea7c
+     - detailed route; fix round 1 stopped three times on DRT-1231
+     - -41.2 on the extracted route (ECO budgets)
+     - -2,110.3
+     - -5.5 on the extracted route
+     - 0
+     - 0 router violations after detailed route
+     -
+     - *Pass with the minimum-width trunk*
+   * - trial ECO on that pass's global route
+     - 552ea7c
+     - global route with the ECO pins, repaired
+     - -2,084.2 (scrub port, SS, after repair)
+     -
+     - -4.9 (``rd``, FF, after repair)
+     - 11 gcells with the ECO pins, 2 after repair
+     -
+     -
+     - *Pass with the minimum-width trunk*
