@@ -800,9 +800,13 @@ pins (RSZ-0074), which ended the first pass's repair after 78 rounds. The round 
 ``dont_touch`` and repairs again, up to five times. The detailed route can stop with DRT-1231 (a
 pin without an access point) on a net that was not touched. Each route session therefore computes
 the access points of every pin first (``pin_access``), since round 1 of 6bf6180 stopped twice on
-DRT-1231 at SE pins of scan flops that the round had not touched. After a stop the route is tried
-again from the same database in a new session, with that net's wires removed too, at most three
-times in all (``FIX_ROUTE_ATTEMPTS``). A second route in the session of a stopped one never recovered: on
+DRT-1231 at SE pins of scan flops that the round had not touched. The stops come from the
+router's optimization iterations, not from pin access: round 1 of 552ea7c stopped three times, each
+time at a pin of another net, although every signal pin had a preferred access point after
+``pin_access``. After a stop the route is tried again from the same database in a new session,
+with every signal net's wires removed, so that the router starts from the guides as the detailed
+route stage does, at most three times in all (``FIX_ROUTE_ATTEMPTS``). The clock nets keep their
+wires. A second route in the session of a stopped one never recovered: on
 511f192, with every signal net routed again on its guides, it stalled at 2,587 violations, and on
 02a544f, with only the named net routed again, at 2,060, which the next round's route kept.
 
