@@ -85,3 +85,39 @@ so the incremental route saw no usage from the base. Called after it, the increm
 stopped with GRT-0183 (heap underflow during 3D maze routing on ``ret1_data[236]``). The trial
 therefore still routes the base in its own session, and a track reservation in the base cannot be
 released for the incremental route within that session.
+
+Fix stage, second try
+=====================
+
+The fix stage of 3cd04d1 ran again from the route stage's extraction. Round 1 repeated the first
+try's repair and its first attempt stopped at the same pin, as a run at a fixed thread count
+does. The second attempt removed the wires of 89,643 signal nets and routed them from their guides
+in 54 minutes, at a peak of 21.5 GB, with no violation left::
+
+   fix route: every signal net routed again from its guides, 89643 lose their wires
+   [INFO DRT-0267] cpu time = 06:14:19, elapsed time = 00:54:17, memory = 19705.30 (MB), peak = 21506.40 (MB)
+   fix route: 0 violations
+   fix: before round 2
+   fix: setup 6.7 ps, hold -1.8 ps, 3 slew and 0 capacitance violations
+   fix: round 2, 19 new or resized cells, 5 removed, 446 nets to route again
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted routes, flow's ECO budgets
+     - Before round 1
+     - Before round 2
+   * - setup (ps)
+     - -41.2
+     - +6.7
+   * - hold (ps)
+     - -5.5
+     - -1.8
+   * - slew misses
+     - 89
+     - 3
+
+The incremental attempt of round 2, with 19 changed cells, stopped on DRT-1231 as well
+(``g_lane[2].in_data[234]_reg/SE``), and its second attempt routes every signal net again. Most
+of the stopping pins are SE pins of lane 2's input registers in the pin band. The rest of the
+stage, the finish stage and sign-off had not ended when this record was written.

@@ -514,3 +514,13 @@ figures are blank where the run stopped before that stage.
      -
      -
      - *Pass with the minimum-width trunk*
+   * - that pass's fix stage with the retry from guides
+     - 3cd04d1 (fix), 552ea7c (tree to route)
+     - fix round 1 routed, round 2 running
+     - +6.7 before round 2 (ECO budgets)
+     -
+     - -1.8 before round 2
+     - 0
+     - 0 router violations after round 1
+     -
+     - *Pass with the minimum-width trunk*
