@@ -683,8 +683,8 @@ so delay buffers add lead at SS while taking little of it at FF.
 The lead at SS comes out about 1.75 times the lead at FF. The tree stage aims at 76 ps at FF
 (``SRAM_LEAD_TARGET``) and keeps at least 68 ps (``SRAM_LEAD_MIN``), because routing moves single
 leads: from the tree stage to the global route of 862956e the SRAMs' mean lead fell by 5.5 ps at
-FF and the least one by 15 ps. The transport nets keep the default rule. On the trunk's wide rule
-they took global and detailed routes of twice their length on 6bf6180, and the global route of
+FF and the least one by 15 ps. The transport nets keep the default rule. On the wide rule that
+the trunk had then, they took global and detailed routes of twice their length on 6bf6180, and the global route of
 9f7573b, which differs from 862956e only in that rule, found 3,226 slew misses before repair
 against 635, ended 13.0 ps short of setup against 1.0 ps over, and left the SRAM leads at 37.2 to
 81.5 ps at FF. The script tries, for each SRAM,
