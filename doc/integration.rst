@@ -192,21 +192,20 @@ layer and position, is listed in *Peebles-ECC Pin Order*.
 Supplies
 ========
 
-``VDD`` and ``VSS`` are the block's vertical M9 straps, 14 of each, 1.6 um wide and running from y =
-1.071 um to y = 157.149 um. Straps of one net are 28.8 um apart, with their centres at x = 9.68 +
-28.8 k um for ``VDD`` and x = 6.48 + 28.8 k um for ``VSS`` (k = 0 to 13). The block's own grid is M1
+``VDD`` and ``VSS`` are the block's vertical M9 straps, 28 of each, 1.6 um wide and running from y =
+1.071 um to y = 157.149 um. Straps of one net are 14.4 um apart, with their centres at x = 9.68 +
+14.4 k um for ``VDD`` and x = 6.48 + 14.4 k um for ``VSS`` (k = 0 to 27). The block's own grid is M1
 and M2 rails, M5 to M7 straps and an M8 and M9 mesh, and the chip's grid must connect to the block
-on these M9 straps. Signals inside the block stay on M1 to M7.
+on every one of these M9 straps. Signals inside the block stay on M1 to M7.
 
 The static IR drop of the block alone, with every strap held at its supply along its length, was
-1.85% on ``VDD`` (13.0 mV) and 1.66% on ``VSS`` (11.6 mV) at a power of 182.45 mW on the bench's
-workload, in the sign-off run of the pass with the rows apart (fix stage of 354c7bf, *Sign-off of
-the pass with the rows apart*). The SRAMs take about 115 mW of that from their typical-only view,
-so these figures are estimates. The specification's limit is 3% per rail for the block and the
-chip together (21 mV at the 0.7 V of the power analysis), so the chip's grid may drop at most
-1.15% (8.0 mV) on ``VDD`` and 1.34% (9.4 mV) on ``VSS`` between its bumps and the block's M9
-straps.
-
+1.79% on ``VDD`` (12.5 mV) and 1.55% on ``VSS`` (10.9 mV) at a power of 183.19 mW on the bench's
+workload, in the sign-off run of the pass with the revised SRAM lead (fix stage of 8e1ec96,
+*Sign-off of the pass with the revised SRAM lead*). The SRAMs take about 115 mW of that from their
+typical-only view, so these figures are estimates. The specification's limit is 3% per rail for the
+block and the chip together (21 mV at the 0.7 V of the power analysis), so the chip's grid may drop
+at most 1.21% (8.5 mV) on ``VDD`` and 1.45% (10.1 mV) on ``VSS`` between its bumps and the block's
+M9 straps.
 
 Clocks
 ======
@@ -226,13 +225,13 @@ is part of the figures below.
      - TT
      - FF
    * - ``core_clk`` mean arrival at the registers
-     - 491.4
-     - 386.1
-     - 330.8
+     - 517.6
+     - not recorded
+     - 324.2
    * - ``core_clk`` port registers, furthest from the mean
-     - 60.3
-     - 53.8
-     - 50.1
+     - 29.1
+     - 23.4
+     - 21.3
    * - ``ring_clk`` mean arrival at the registers
      - 114.2
      - 85.0
@@ -242,30 +241,19 @@ is part of the figures below.
      - 2.6
      - 2.4
 
-The specification allows a port register 50 ps from the mean of ``core_clk``. The layout misses that
-at every corner, 244 of 2,701 port registers at SS, and the fix is a buffered clock trunk in the
-block (*First full pass from a clean checkout*).
+The ``core_clk`` figures are those of the pass with the revised SRAM lead (tree of 6bf6180, fix
+stage of 8e1ec96). The mean comes from the clock report on its extracted route before the fix stage
+(*Pass with the revised SRAM lead*), and the port registers from the clock report on its final
+database (*Sign-off of the pass with the revised SRAM lead*). The ``ring_clk`` figures are those of
+the first full pass and were not measured again. The specification holds every port register within
+30 ps of the mean of ``core_clk``.
 
 The timing models carry each clock's insertion delay from its pin to the earliest and the latest
-clock pin inside, without the driver, since the chip drives the pin with its own tree. Those of the
-base views (*Hand-off views of both revisions*) are, for a rising edge:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Insertion delay in the model (ps)
-     - SS
-     - TT
-     - FF
-   * - ``core_clk``, earliest and latest
-     - 243.7, 545.4
-     - 190.6, 439.2
-     - 159.5, 384.6
-   * - ``ring_clk``, earliest and latest
-     - 84.1, 97.4
-     - 66.7, 77.3
-     - 56.8, 66.4
+clock pin inside, without the driver, since the chip drives the pin with its own tree. Views have
+been written only from the layout of the first full pass, whose ``core_clk`` tree had no trunk
+(*Hand-off views of both revisions*), so the ``core_clk`` insertion delay of the current layout is
+not given here. For ``ring_clk`` those views give 84.1 to 97.4 ps at SS, 66.7 to 77.3 ps at TT and
+56.8 to 66.4 ps at FF, for a rising edge.
 
 The standalone SDC of each corner holds the arrival of the register nearest the mean as two numbers,
 early and late, which is how sign-off times the budgets, and it is the file to use when the block is
@@ -289,10 +277,10 @@ reset alone. The timing of the release, of ``core_reset_done`` and of the first 
 *Peebles-ECC Interface*, section Resets.
 
 ``core_reset_done`` rises once the core is out of reset and has taken its first CTRL word from the
-ring domain, so it needs ``ring_clk`` running and ``ring_rst_n`` released as well. The chip must not
-present bursts or snoops to an instance before that instance's ``core_reset_done`` is high. The
-constraints bound the wire from each reset pin to its synchronizer to 1,000 ps and check no hold
-there.
+ring domain. It needs ``ring_clk`` running. During a ring reset it may rise with CTRL at its reset
+value. The chip must not present bursts or snoops to an instance before that instance's
+``core_reset_done`` is high. The constraints bound the wire from each reset pin to its synchronizer
+to 1,000 ps and check no hold there.
 
 
 Register ring
