@@ -340,10 +340,9 @@ valid, and is compared with snoops, until its scrub completes the handshake or a
 throughput, because a capture, a staging register or an entry does not block the read-return path.
 The accepted range is 16 to 48 and 32 is planned. The scrub SRAM's 64 words would allow up to 64.
 A staging register moves its capture into the table in the next cycle unless a dispatch reads the
-SRAM in that cycle. A PC that captures every cycle with ``scrub_ready`` high therefore loses about
-one capture in four from the first dispatch on (the unit testbench saw 118 drops in 200 cycles),
-and the table stays nearly empty. The table fills only while the scrub port is stalled, after
-``HAZARD_ENTRIES`` transfers, and a full table then stops the transfers until an entry is freed.
+SRAM in that cycle. A PC that captures every cycle with ``scrub_ready`` high loses one capture in
+four while the table fills, which takes about 2 x ``HAZARD_ENTRIES`` cycles, and three in four once
+it is full.
 
 .. list-table::
    :header-rows: 1
