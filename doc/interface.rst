@@ -383,8 +383,9 @@ stated in `Collisions and ordering`_ where it is defined.
 1. It presents bursts and snoops only while ``core_reset_done`` is high.
 2. It allocates the slots of each PC in increasing order modulo 96, from slot 0 after every core
    reset, and it delivers both halves of every slot that it allocates. Every slot is free from the
-   cycle in which ``core_reset_done`` falls. The controller drops the read returns of reads that it
-   issued before that cycle and never presents them, since their lines are not returned.
+   cycle in which ``core_reset_done`` falls. Lines not transferred by the edge at which
+   ``core_reset_done`` falls are not returned. The controller drops the read returns of reads that
+   it issued before that cycle and never presents them.
 3. It reuses a slot only after that slot's line has completed a transfer on a return port, which it
    sees as ``retN_pc`` and ``retN_slot``. A burst for the reused slot may be presented from the cycle
    after that transfer.
@@ -406,8 +407,9 @@ After a core reset, the lines of each PC complete their transfers in slot order 
 modulo 96, across both return ports together. Two lines of one PC are not valid on the two ports in
 the same cycle, so they do not transfer in the same cycle. Each cycle, a port that can take a line
 grants the first PC after its last grant, in the order PC0 to PC3 and round again, that has a
-complete head line and none of whose lines waits in the other port's registers. ret0 chooses first, and ret1 chooses
-among the rest. A controller must not depend on which port carries a line.
+complete head line and none of whose lines waits in the other port's registers. After a core reset
+both ports start from PC0. ret0 chooses first, and ret1 chooses among the rest. A controller must
+not depend on which port carries a line.
 
 The latency of a line is L = V - T - 1, where T is the cycle in which its last burst is presented and
 V is the first cycle in which the line is valid on a return port.
@@ -579,7 +581,8 @@ with these bounds:
      - Bound
    * - CTRL write to the core
      - the core's copy holds the written value no later than 4 ``ring_clk`` periods plus 8
-       ``core_clk`` periods after the edge that acts on the write
+       ``core_clk`` periods after the edge that acts on the write, unless a ring reset clears the
+       ring domain within that time (see `Resets`_)
    * - Counters and record to a read
      - a read returns the value that the core held at some ``core_clk`` edge no earlier than
        8 ``ring_clk`` periods plus 4 ``core_clk`` periods before the edge that acts on the read
@@ -602,8 +605,9 @@ synchronizers between the domains settle.
 Core reset alone (``core_rst_n`` low, ring domain running):
 
 * At the edge that clears the core, ``retN_valid``, ``scrub_valid`` and ``core_reset_done`` fall.
-  Bursts, snoops and transfers at the two edges before it are still made, and what they brought into
-  the core is lost with the rest.
+  A line or scrub whose valid and ready are high at that edge is transferred. Bursts, snoops and
+  transfers at the two edges before it are still made, and what they brought into the core is lost
+  with the rest.
 * The lines, bursts and scrubs held in the core are discarded and do not appear on a port. The
   counters and FIRST_FAIL are cleared, and each PC starts again at slot 0.
 * The ring keeps working. CTRL keeps its value, and frames are taken and answered as usual. A read
@@ -624,7 +628,8 @@ Ring reset alone (``ring_rst_n`` low, core running):
   FIRST_FAIL keep their values and go on counting. The core's copy of CTRL keeps its last value
   until the reset value arrives, which happens during the ring reset or no later than 5 ``ring_clk``
   periods plus 4 ``core_clk`` periods after the first ``ring_clk`` edge at which ``ring_rst_n`` is
-  sampled high.
+  sampled high. A CTRL write acted less than 4 ``ring_clk`` periods plus 8 ``core_clk`` periods
+  before the edge that clears the ring domain may not reach the core.
 
 ``core_reset_done`` rises no later than 5 ``ring_clk`` periods plus 6 ``core_clk`` periods after the
 later of two edges: the first ``core_clk`` edge at which ``core_rst_n`` is sampled high, and the
