@@ -120,4 +120,5 @@ in 54 minutes, at a peak of 21.5 GB, with no violation left::
 The incremental attempt of round 2, with 19 changed cells, stopped on DRT-1231 as well
 (``g_lane[2].in_data[234]_reg/SE``), and its second attempt routes every signal net again. Most
 of the stopping pins are SE pins of lane 2's input registers in the pin band. The rest of the
-stage, the finish stage and sign-off had not ended when this record was written.
+stage, the finish stage and sign-off were stopped unfinished with the session, and the build
+folder of the pass did not survive, so none of them has a result.
